@@ -26,3 +26,11 @@ unset_path_exceptions -hold -from [get_ports rst_n]
 set core [at_mean_arrival clk]
 set clocked_inputs [get_ports -filter "direction == input" {rec_* alf_ready desc_* aps_*}]
 set_input_delay {*}$core -min -25 $clocked_inputs
+
+# Fanout limit
+# Slew on a long net here is set by its wire, and the placement estimate under-reads the routed wire the more,
+# the wider the net spreads. In run 7 a 108-load net read 128 ps at placement and 374 ps once routed at the slow
+# corner. Its span grows with the square root of its loads and its wire's RC with the square of its span, so the
+# wire's share of slew grows about with the loads. At 32 loads that net would read about 110 ps routed, which
+# leaves the estimate room to err by a factor of two under the 272 ps that the flow repairs to.
+set_max_fanout 32 [current_design]
