@@ -3,7 +3,9 @@
 # Count the flow's hold buffers, and those that lead into SRAM input pins
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set total [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] hold*]]
+
+# Match the last name component, since repair puts a buffer inside the module of the pin that it drives
+set total [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {(^|/)hold[0-9]+$}]]
 if { $total == 0 } {
   utl::error FLW 970 "hold_buffers: no hold buffer in $::env(CHECK_DB); a repaired database of this block has thousands"
 }
@@ -23,7 +25,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     while { [$net getFirstOutput] ne "NULL" } {
       set driver [[$net getFirstOutput] getInst]
-      if { ![string match hold* [$driver getName]] } {
+      if { ![regexp {(^|/)hold[0-9]+$} [$driver getName]] } {
         break
       }
       dict set at_srams [$driver getName] 1
