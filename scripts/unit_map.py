@@ -52,7 +52,7 @@ def main(dump_path, picture_path, pixels_per_micron=3.0):
     for unit, *corners in lines[1:]:
         if unit == "tap":
             continue
-        box = list(map(float, corners))
+        box = list(map(float, corners[:4]))
         if unit == "macro":
             fill(box, COLOURS["macro"], OUTLINE)
         else:

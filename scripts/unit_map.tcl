@@ -24,6 +24,6 @@ foreach inst [$block getInsts] {
     set unit other
   }
   set box [$inst getBBox]
-  puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$master getName] [$inst getSourceType] $name"
 }
 close $out
