@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all platform sdc synth floorplan sources place constraints cts route final views check scan-check gds-check size-check hold-buffers ir-bumps picture early bench model signoff ci clean
+.PHONY: all platform sdc synth floorplan sources place constraints cts route final views check scan-check gds-check size-check unit-count hold-buffers ir-bumps picture early bench model signoff ci clean
 
 all: final
 
@@ -78,9 +78,18 @@ check:
 	CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Placed cells and the pipe count, against a target that is still open, so CI leaves it out
+# Placed cells against the plan, and the pipe count
 size-check:
 	CHECK_STAGE=size CHECK_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Cells by unit in the netlist and in the placed and routed databases
+UNIT_COUNT := $(BUILD)/unit_count
+unit-count:
+	mkdir -p $(UNIT_COUNT)
+	for stage in 3_place 6_final; do \
+		UNIT_MAP_DB=$(RESULTS)/$$stage.odb UNIT_MAP_OUT=$(UNIT_COUNT)/$$stage.txt $(OPENROAD) scripts/unit_map.tcl || exit 1; \
+	done
+	python3 scripts/unit_count.py $(RESULTS)/1_2_yosys.v placed=$(UNIT_COUNT)/3_place.txt routed=$(UNIT_COUNT)/6_final.txt
 
 # Hold buffers, and those ahead of SRAM inputs
 hold-buffers:
