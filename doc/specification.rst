@@ -11,11 +11,11 @@ the 400 MHz fabric clock ``hclk``.
 
 The block has one frame pipe for each picture in flight. The parameter
 ``NUM_PIPES`` sets the number of pipes, from 3 to 5, and is 3 in this
-design. The first synthesis at 4 pipes gave 86,822 cells, 17,152 for each
-pipe and 17,735 for the shared units. Three pipes, the fewest that the
-block accepts, come nearest the target of about 50,000 placed cells, with
-an estimated 69,700 synthesized and 80,000 placed cells. Each pipe sustains 2 luma and 1 chroma samples per
-cycle, so the throughput scales with the pipe count. Each identifier keeps
+design. Three pipes, the fewest that the block accepts, come nearest the
+requirements' estimate of about 50,000 placed cells. The plan is 70,000
+cells at the start of placement and about 80,000 routed, derived unit by
+unit in the section Size below. Each pipe sustains 2 luma and 1 chroma
+samples per cycle, so the throughput scales with the pipe count. Each identifier keeps
 ``NUM_PIPES + 1`` versions of its parameters, so that every pipe can hold
 one version while the parser writes a new one. In this document P stands
 for ``NUM_PIPES``.
@@ -712,6 +712,186 @@ edge that takes the picture start into S0. After the clock tree of run 5
 that enable had the least setup slack of the flow (-33.8 ps). The SRAMs
 are not on the chains. Their clock pins hang on the register tree, not on
 a separate tree.
+
+Size
+----
+
+The size of the block is counted in placed cells at the start of
+placement, without taps, fill, decaps and macros. The plan is built from
+the counts of run 7 (3 pipes, the frozen RTL of commit 57a9bd0), unit by
+unit, so that you can scale it to another pipe count or trace a change to
+the unit that caused it. ``make unit-count`` gives the counts from the
+synthesized netlist and the placed and routed databases. Synthesis keeps
+the larger modules as hierarchy and flattens the chroma lane, the picture
+control, the AHB slave and the register file into their parents. The
+count gives each of their unnamed gates the unit of the flip-flops that
+its output reaches, so the split between those four units and their
+parents is an attribution, while the totals are exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Unit
+     - Copies at P = 3
+     - Flip-flops each
+     - Cells each, synthesized
+     - Cells each, placed
+     - Placed cells at P = 3
+   * - Luma lane
+     - 6
+     - 460
+     - 3,971
+     - 3,716
+     - 22,294
+   * - Chroma lane
+     - 3
+     - 294
+     - 2,397
+     - 2,265
+     - 6,795
+   * - LMCS table
+     - 3
+     - 1,800
+     - 3,603
+     - 3,603
+     - 10,808
+   * - Picture control
+     - 3
+     - 52
+     - 307
+     - 290
+     - 869
+   * - Pipe markers and error bits
+     - 3
+     - 8
+     - 19
+     - 18
+     - 53
+   * - Fetch unit
+     - 3
+     - 484
+     - 2,952
+     - 2,659
+     - 7,978
+   * - One pipe
+     - 3
+     - 3,558
+     - 17,219
+     - 16,266
+     - 48,797
+   * - Ingest unit
+     - 1
+     - 908
+     - 5,006
+     - 4,569
+     - 4,569
+   * - Version manager
+     - 1
+     - 334
+     - 2,221
+     - 1,928
+     - 1,928
+   * - Bank interfaces and shared read port
+     - 1
+     - 1,761
+     - 7,408
+     - 6,799
+     - 6,799
+   * - Fixed-filter ROM
+     - 1
+     - 68
+     - 1,833
+     - 1,534
+     - 1,534
+   * - AHB slave, register file, reset synchronizer
+     - 1
+     - 148
+     - 741
+     - 660
+     - 660
+   * - Shared units
+     - 1
+     - 3,219
+     - 17,209
+     - 15,490
+     - 15,490
+   * - Port buffers, placement repair, tie cells
+     - 1
+     -
+     -
+     - 5,725
+     - 5,725
+   * - Whole block
+     -
+     - 13,893
+     - 68,866
+     -
+     - 70,012
+
+The plan at the start of placement is therefore P x 16,266 + 15,490 +
+5,725 cells, 70,000 at P = 3. Each further pipe adds about 17,000 cells
+with its port buffers and repair, so 4 pipes would give about 87,000 and
+5 about 104,000. The floorplan and placement stages remove 4,579 cells
+of the netlist (4,537 buffers, 23 tie cells, 6 flip-flops and 13 gates)
+and add their own, 1,047 port buffers, 3,927 repair buffers and 751 tie
+cells, one for each load of a constant. The flow adds 10,189 more
+after placement (8,426 hold buffers, 1,710 clock tree cells and 53 repair
+buffers), so the plan for the routed block is about 80,000 cells (80,201
+in run 7). Scan insertion swaps each of the 13,887 flip-flops for a scan
+flip-flop one for one and adds no cell.
+
+``make size-check`` holds the placed count to 70,000 within 1,000 cells
+and prints the requirements' figure beside it. Runs 5, 6 and 7 placed
+70,118, 70,133 and 70,012 cells, a spread of 121 over two RTL versions
+and two versions of the placement scripts, and 1,000 is about eight
+times that. It also leaves room for a quarter of the placement's repair
+buffers to come or go with a different placement. A change beyond it
+means that synthesis or repair has changed, and the plan must be derived
+again. The limit still catches the loss of any lane, LMCS table or fetch
+unit, and of the ingest unit, the version manager, the read port or the
+ROM, each of which is more than 1,500 cells. It does not catch the loss
+of a picture control or of the register block, which are smaller than
+the tolerance. The routed count is not checked. It spread by
+627 cells over the same runs (80,673, 80,046 and 80,201).
+
+The requirements estimate about 50,000 placed cells. That estimate was
+made for 4 pipes before any RTL existed, and it stays beside the plan as
+the customer's figure. The measured units are about twice their first
+estimate (a luma lane 3,971 cells against 2,100, a chroma lane 2,397
+against 1,400, an LMCS table 3,603 against 1,900, a fetch unit 2,952
+against 1,200, the shared units 17,209 against 13,500). The causes are
+these:
+
+- ASAP7's only flip-flop with a scan twin has an inverted output alone,
+  and synthesis keeps the units as hierarchy, so 9,286 of the 13,893
+  flip-flops drive an inverter, 13% of the synthesized cells. Every
+  LMCS table bit is a flip-flop and its inverter. The block has 5.0
+  cells for each flip-flop at the start of placement and 5.8 routed.
+- The luma lanes, with their pipelined multipliers and bin searches for
+  1 GHz at the slow corner, take 8.6 cells for each flip-flop. The
+  fixed-filter ROM is 1,833 cells of gates.
+- The flow adds 5,725 cells at placement and 10,189 after it. The hold
+  buffers alone are 8,426. Of these, 2,246 lie inside the LMCS tables,
+  where they feed the active copy's data pins from the shadow copy, two
+  copies clocked through separate gates, and 519 lie in the banks and the
+  read port.
+- The pipe count cannot go below 3, and the versions of the parameter
+  store lie in the SRAMs, so the store adds no cells beyond the version
+  manager's slot state.
+
+Two changes would reduce the count without removing any function. A
+synthesis-only run of the frozen RTL (commit ad80c20) with the hierarchy
+flattened gave 59,873 cells against 68,839 with it, 8,966 fewer. It had
+456 fewer flip-flops, which synthesis found redundant across unit
+boundaries, and about 3,200 fewer inverters on flip-flop outputs. A
+clock tree that balances each table's shadow and active gates should
+remove many of the 2,246 hold buffers in the tables, though that figure
+was not measured. Neither change was made. The flattened netlist was not
+carried through placement, clock tree, routing and sign-off, so its
+placed count and timing are unknown, and run 7 closed with +0.9 ps of
+setup slack and +1.6 ps of hold slack. Both changes need a new full run,
+and the plan is then derived again from its counts.
 
 Floorplan
 ---------
