@@ -319,8 +319,15 @@ class Block:
         pipe = self.pipes[pipe_index]
 
         # Start a picture
+        # A table still loading at the start belongs to the picture, which therefore starts early and discards it.
         if beat["pic_start"]:
             pipe.pictures_started = (pipe.pictures_started + 1) & 0xFFFF
+            discarded_loading = False
+            if beat.get("table_loading"):
+                if pipe.shadow is None:
+                    raise StimulusError(f"pipe {pipe_index} starts during a table load with no table taken")
+                pipe.shadow = None
+                discarded_loading = True
             if pipe.shadow is not None:
                 pipe.active_table = pipe.shadow
                 pipe.shadow = None
@@ -329,7 +336,8 @@ class Block:
             else:
                 pipe.active_table = PictureTable(None, 0)
                 pipe.errors |= 1 << (PIPE_ERROR_EARLY_START + pipe_index)
-                pipe.owed_discards = min(pipe.owed_discards + 1, MAXIMUM_OWED_DISCARDS)
+                if not discarded_loading:
+                    pipe.owed_discards = min(pipe.owed_discards + 1, MAXIMUM_OWED_DISCARDS)
                 self._settle()
             pipe.held_scale = None
 

@@ -254,6 +254,23 @@ def test_block_early_start():
     assert block.read_register(0x00C) == 1 << 9
 
 
+def test_block_early_start_during_load():
+    block = steep_block()
+    block.aps(picture_record(1, 1, 1, 0))
+    assert block.pic_ready(1)
+    beat = sample_beat(pred=(200, None), pic_start=1)
+    beat["table_loading"] = 1
+    out = block.samples(1, beat)
+    assert out["pred"] == (200, None)
+    assert not block.pic_ready(1)
+    assert block.read_register(0x00C) == (1 << 1) | (1 << 9)
+    block.descriptor(1, pic_start_descriptor())
+    block.aps(picture_record(1, 1, 1, 0))
+    assert block.pic_ready(1)
+    out = block.samples(1, sample_beat(pred=(200, None), pic_start=1))
+    assert out["pred"] == (90, None)
+
+
 def test_block_latency():
     block = steep_block()
     block.aps(picture_record(0, 1, 1, 0))
