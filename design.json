@@ -66,6 +66,7 @@
       "tb/gavle_tb_fetch.sv",
       "tb/gavle_tb_aps.sv",
       "tb/gavle_tb_ahb.sv",
+      "tb/gavle_tb_port.sv",
       "tb/gavle_lmcs_tb.sv"
     ],
     "inc": [],
@@ -84,7 +85,9 @@
       "+test=resets +seed=2",
       "+test=crossing +seed=1",
       "+test=crossing +seed=2",
-      "+test=long_picture"
+      "+test=long_picture",
+      "+test=streams",
+      "+test=meetings"
     ]
   },
   "spec": "doc/specification.rst",

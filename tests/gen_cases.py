@@ -44,6 +44,7 @@ OP_POLL = 6
 START_LEGAL = 0
 START_EARLY = 1
 START_BLIND = 2
+START_LOADING = 3
 
 # Plan actions
 ACTION_PLAIN = 0
@@ -55,6 +56,8 @@ ACTION_CROSSING = 5
 ACTION_CLEAR_SWEEP = 6
 ACTION_MINIMUM_RESETS = 7
 ACTION_LONG_PICTURE = 8
+ACTION_PORT_TIMING = 9
+ACTION_MEETING_SWEEP = 10
 
 # Registers
 REG_ID = 0x000
@@ -443,6 +446,11 @@ class Case:
     def sample_idle(self, pipe, cycles, wait=0, signal=0):
         self.phases[-1].samples[pipe].append(Item("idle", wait, signal, count=cycles))
 
+    # Idle until the next line lands the given cycles before the table load of the pipe's last record would end,
+    # by the load that the bench measured at the pins after an earlier record
+    def sample_load_idle(self, pipe, before, wait=0, signal=0):
+        self.phases[-1].samples[pipe].append(Item("idle", wait, signal, count=before, load=True))
+
     def picture(self, pipe, lines, start_mode=START_LEGAL, full=True, valid_percent=100, unit_every=(16, 96),
                 map_segments=None, wait=0, start_signal=0, end_signal=0, sample_source=None, unit_floor=None):
         next_unit = 0
@@ -656,17 +664,23 @@ class Schedule:
     def execute_samples(self, pipe, item):
         script = self.scripts.samples[pipe]
         if item.kind == "idle":
-            script.append(sample_item(OP_IDLE, item.wait, item.signal, count=item.count))
+            mode = START_LOADING if getattr(item, "load", False) else 0
+            script.append(sample_item(OP_IDLE, item.wait, item.signal, start_mode=mode, count=item.count))
             return
         line = item.line
+        beat = line.beat()
         if line.start:
             ready = self.model.pic_ready(pipe)
             if item.start_mode == START_LEGAL and not ready:
                 raise Blocked()
             if item.start_mode == START_EARLY and ready:
                 raise ValueError(f"{self.case.name}: pipe {pipe} early start while the model has a table ready")
+            if item.start_mode == START_LOADING:
+                if not ready:
+                    raise ValueError(f"{self.case.name}: pipe {pipe} start during a table load with no table taken")
+                beat["table_loading"] = 1
             self.scripts.picture_tags[pipe] = (self.scripts.picture_tags[pipe] + 1) & 255
-        out = self.model.samples(pipe, line.beat())
+        out = self.model.samples(pipe, beat)
         expected = east_word(line, out["pred"], out["recon"], out["chroma"])
         script.append(sample_item(OP_ITEM, item.wait, item.signal, item.start_mode if line.start else 0,
                                   self.scripts.picture_tags[pipe], 0, expected, line.stimulus()))
@@ -1399,6 +1413,141 @@ def build_long_picture(seed):
     return case
 
 
+# A CTB that reads the banks for most of its words, naming only the given ALF identifiers
+def reading_ctb(rng, identifiers):
+    luma = (1, rng.choice(identifiers)) if rng.randrange(4) else (0, rng.randrange(16))
+    cb = (0 if rng.randrange(3) else rng.randrange(8)) if rng.randrange(6) else None
+    cr = (0 if rng.randrange(3) else rng.randrange(8)) if rng.randrange(6) else None
+    cc_cb = (rng.choice(identifiers), 0 if rng.randrange(3) else rng.randrange(4)) if rng.randrange(6) else None
+    cc_cr = (rng.choice(identifiers), 0 if rng.randrange(3) else rng.randrange(4)) if rng.randrange(6) else None
+    return ctb_descriptor(luma, rng.choice(identifiers), cb, cr, cc_cb, cc_cr)
+
+
+# Every pipe sends CTBs in the same cycles, with the bench's timing model of the read port over the window
+def port_window(case, ready_percent, ctbs, descriptor, during=None):
+
+    # Bind every pipe without an LMCS table, so that only the fetch units read the port
+    case.phase()
+    for p in range(PIPES):
+        case.record(p, 0, lmcs_enabled=False)
+        case.picture(p, 4)
+
+    # Read the headers one pipe after another, then offer every pipe's CTBs at once
+    case.phase(ACTION_PORT_TIMING, window=1, length=ready_percent)
+    started = 0
+    for p in range(PIPES):
+        taken = case.event()
+        case.descriptor(p, DESC_PIC_START << 30, wait=started, signal=taken)
+        started = taken
+    for p in range(PIPES):
+        case.descriptor_idle(p, 80, wait=started)
+        for k in range(ctbs):
+            case.descriptor(p, descriptor(p, k))
+        case.descriptor(p, DESC_PIC_END << 30)
+    if during is not None:
+        during(started)
+
+
+def build_streams(seed):
+    case = Case("streams", seed)
+    rng = case.rng
+    case.phase()
+    for i in range(ALF_IDS):
+        case.aps(random_alf(rng, i, "lcbr"))
+    for i in range(LMCS_IDS):
+        case.aps(random_lmcs(rng, i))
+
+    # The same CTBs on every pipe with alf_ready high, so that every read meets the other pipes' reads
+    same = [reading_ctb(rng, range(ALF_IDS)) for _ in range(6)]
+    port_window(case, 100, len(same), lambda p, k: same[k])
+
+    # Random CTBs with alf_ready low at random on every pipe
+    port_window(case, 50, 8, lambda p, k: reading_ctb(rng, range(ALF_IDS)))
+
+    # Ingest writes banks that no CTB reads meanwhile, alf_ready mostly low
+    def ingest(started):
+        case.aps_idle(30, wait=started)
+        case.aps(random_alf(rng, 7, "lcbr"))
+        case.aps(random_lmcs(rng, 1))
+    port_window(case, 30, 8, lambda p, k: reading_ctb(rng, range(ALF_IDS - 1)), during=ingest)
+
+    case.phase()
+    case.check_registers(slots=True)
+    return case
+
+
+def build_meetings(seed):
+    case = Case("meetings", seed)
+    rng = case.rng
+
+    # A core event against a read and against a write-1-to-clear, before any picture
+    case.phase(ACTION_MEETING_SWEEP)
+    case.after_phase(clear_sweep_result)
+    case.phase()
+    case.check_registers()
+    case.clear_errors()
+
+    # Parameters, then a first picture on each pipe in turn, whose record the bench times to rec_pic_ready
+    case.phase()
+    for i in range(LMCS_IDS):
+        case.aps(random_lmcs(rng, i))
+    for i in range(ALF_IDS):
+        case.aps(random_alf(rng, i, ALF_PARTS[i]))
+    case.phase()
+    done = 0
+    for p in range(PIPES):
+        ended = case.event()
+        fetched = case.event()
+        case.record(p, p % LMCS_IDS, wait=done)
+        case.picture(p, 20, end_signal=ended)
+        case.fetch_picture(p, 1, wait=ended, end_signal=fetched)
+        done = fetched
+
+    # An early start swept across the table load of its own record, from the last cycle of the load back to the
+    # record, then a picture with the next table. Each step runs alone, so that every load sees an idle port.
+    for before in range(1, 27):
+        p = before % PIPES
+        first = before % LMCS_IDS
+        second = (before + 1) % LMCS_IDS
+        bound = case.event()
+        early_end = case.event()
+        fetched = case.event()
+        ended = case.event()
+        done_now = case.event()
+        case.record(p, first, wait=done, signal=bound)
+        case.sample_load_idle(p, before, wait=bound)
+        case.picture(p, 24, START_LOADING, end_signal=early_end)
+        case.fetch_picture(p, 1, wait=early_end, end_signal=fetched)
+        case.aps(random_lmcs(rng, second), wait=fetched)
+        case.record(p, second)
+        case.picture(p, 40, end_signal=ended)
+        case.fetch_picture(p, 1, wait=ended, end_signal=done_now)
+        done = done_now
+
+    # A second early start behind one in the last cycle of the load, so that the next record's table is discarded
+    for p in range(PIPES):
+        bound = case.event()
+        early_end = case.event()
+        fetched = case.event()
+        ended = case.event()
+        done_now = case.event()
+        case.record(p, 1, wait=done, signal=bound)
+        case.sample_load_idle(p, 1, wait=bound)
+        case.picture(p, 12, START_LOADING)
+        case.picture(p, 12, START_EARLY, end_signal=early_end)
+        case.fetch_picture(p, 1, wait=early_end, end_signal=fetched)
+        case.record(p, 2, wait=fetched)
+        case.fetch_picture(p, 1)
+        case.record(p, 3)
+        case.picture(p, 40, end_signal=ended)
+        case.fetch_picture(p, 1, wait=ended, end_signal=done_now)
+        done = done_now
+
+    case.phase()
+    case.check_registers(slots=True)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "pictures": build_pictures,
@@ -1408,6 +1557,8 @@ BUILDERS = {
     "crossing": build_crossing,
     "counterexamples": build_counterexamples,
     "long_picture": build_long_picture,
+    "streams": build_streams,
+    "meetings": build_meetings,
 }
 
 

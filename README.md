@@ -76,9 +76,17 @@ Open:
 - Mutant survivor 0 (a register-file guard that only a core reset shorter than the specified minimum could reach),
   which rests on analysis and simulation probes, not on a proof. Survivor 106 of earlier draws is not drawn on the
   frozen RTL.
-- Known bench gaps: a write-1-to-clear meeting a set in the same cycle cannot be told from one a cycle earlier at the
-  pins; an early picture start during a table load is not tested; ALF stream timing is checked only with `alf_ready`
-  high, and with more than one pipe active only for CTBs that read no bank (`long_picture`).
+- Bench coverage of the meeting points. The `streams` run replays every cycle of three windows through the
+  filter stream's credit and read-port rules (round-robin grants, four-cycle reads, two credits per pipe, descriptor
+  takes) and checks each word's first cycle and each descriptor's take at the pins, with all pipes reading banks
+  together, `alf_ready` high and then low at random on every pipe, and ingest writing banks that no CTB reads. The
+  `meetings` run sweeps an early picture start across the whole table load of its own record, and sweeps a core
+  event across an ERROR_PIPE read and a write-1-to-clear. The pins cannot show the cycle of a register access or of an
+  error bit's set, so the sweep checks that for every offset exactly one of the two saw the bit. That holds only if
+  a set in the cycle of a clear stays set and a read in the cycle of a set returns the old value, but it cannot
+  catch both rules broken at once. The round-robin pointer before each window is not visible at the pins, so the
+  replay takes the one of the six starts that fits. Ingest writes to a bank that a CTB reads, and table loads beside
+  CTB reads, are checked for content only, since ingest's write cycles are not given at the pins.
 - The four-state check in run 7's `make signoff` failed to compile: Icarus rejects variable indices into the
   two-dimensional packed arrays of 57a9bd0. The frozen RTL (ad80c20) indexes flat vectors, and the check passes on it
   in CI.
