@@ -35,7 +35,8 @@ Plan review
      - high
      - ``rec_pic_ready`` per pipe. A start while it is low sets
        EARLY_START and the picture passes unmapped.
-     - bench ``pictures``
+     - bench ``pictures``, and ``meetings`` for a start in each cycle of
+       its own table load
    * - DR-3
      - An LMCS version became current at the APS's last input word, before
        its derived words were written.
@@ -154,4 +155,4 @@ Second set of cases
      - high
      - Each early start discards the next table that arrives and
        releases its version before ``rec_pic_ready`` rises again.
-     - bench ``pictures``
+     - bench ``pictures`` and ``meetings``
