@@ -267,7 +267,10 @@ therefore ends in cycle 92, and CTBs that you offer back to back take 90
 cycles each, with word 0 in cycle 9 after its descriptor. At the smallest
 CTB (32 x 32 luma samples, 512 cycles at 2 luma samples per cycle) a
 pipe sends its filters in 90 of the 512 cycles, about 18%. Other readers
-on the port and a low ``alf_ready`` add cycles to these figures.
+on the port and a low ``alf_ready`` add cycles to these figures. With
+``alf_ready`` low, at most two words are queued or in flight for a pipe,
+and a word that the ALF takes lets the fetch unit issue the next word in
+the following cycle, which reaches the pins 5 cycles after its issue.
 
 After it takes ``PIC_START``, the fetch unit steps through the ALF
 identifiers from 0 to 7, 2 cycles each, reads the header of each bound

@@ -527,7 +527,11 @@ need no read travel beside the reads on a tag line with the same
 latency, which keeps every word in order without a reorder buffer. Each
 of the two credits returns 6 cycles after it is taken (grant, four cycles
 of latency, queue, pop), so with ``alf_ready`` high a pipe sends 2 words
-in 6 cycles, about 92 cycles per CTB. ``PIC_END`` is acted on only after every read of the last CTB has
+in 6 cycles, about 92 cycles per CTB. Under back-pressure the credit
+returns in the cycle after its word is taken (``alf_valid`` and
+``alf_ready`` both high), so a pipe whose two words wait issues nothing
+until the ALF takes one, and it may issue again in the next cycle.
+``PIC_END`` is acted on only after every read of the last CTB has
 been granted. A granted read samples its macro in the next cycle, the
 retire follows at least a cycle after ``PIC_END`` and a claim two cycles
 after the release, so a write to a freed slot always reaches the macro
