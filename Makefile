@@ -115,20 +115,12 @@ bench:
 model:
 	model/murphi/run.sh
 
-# Hand-off views, each timing view in a session of its own
+# Hand-off views from the final database and sign-off's parasitics, with their checks; the flow is not rerun
 HANDOFF := build/handoff
-views: final
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/gavle_lmcs.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/gavle_lmcs.v
-	cp $(RESULTS)/gavle_lmcs.lef $(HANDOFF)/gavle_lmcs.lef
-	cp $(RESULTS)/gavle_lmcs_slow.lib $(RESULTS)/gavle_lmcs_fast.lib $(HANDOFF)/
-	cp constraints/gavle_lmcs_func.sdc constraints/gavle_lmcs_shift.sdc $(HANDOFF)/
-	if [ -f $(RESULTS)/6_final.spef ]; then cp $(RESULTS)/6_final.spef $(HANDOFF)/gavle_lmcs.spef; \
-	else echo "views: no 6_final.spef"; exit 1; fi
+views:
+	@test -f $(RESULTS)/6_final.odb || { echo "views: FAIL: no $(RESULTS)/6_final.odb, build it with make final or make signoff"; exit 1; }
+	$(ORFS) vars
+	HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE) scripts/build_views.sh
 
 # Static drop with one feed point for each bump, recorded beside the main figure
 # Its drop is expected over the limit, so only a run that cannot finish fails the target.
@@ -138,7 +130,7 @@ ir-bumps:
 
 # Full build and sign-off, then the project's own checks; every step runs and any failure fails the target
 # The sign-off run records its figures in runs/signoff.csv, which is committed with the run's record.
-signoff: views
+signoff: final
 	status=0; \
 	signoff run signoff/gavle_lmcs.toml --record || status=1; \
 	$(MAKE) --no-print-directory ir-bumps || status=1; \

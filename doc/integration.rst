@@ -2,21 +2,193 @@ Gavle-LMCS integration notes
 ============================
 
 Gavle-LMCS sits between reconstruction and the in-loop filters of the
-decoder. Each of its frame pipes takes one picture in flight from
+decoder. Each of its three frame pipes takes one picture in flight from
 reconstruction on the west edge and hands the mapped samples to
 deblocking and the filter coefficients to the ALF on the east edge. The
 parser feeds it APS messages, picture records and slice descriptors from
 the north, and software reads its status over AHB-Lite. These notes give
-the rules that the SoC must keep. The ports, formats and registers are
-given in the interface specification.
+what you need to place, connect, time and power the block in the SoC. The
+ports, formats and registers are given in the interface specification.
 
-Parser
+Every figure below names the run that made it. Run 7 is the latest
+routed run. Its sign-off ends in SIGNOFF FAIL on one check (slew at 47
+pins at SS), so the block is not signed off, and its views serve
+integration trials only. Take the views that you tape out from a run of
+``make signoff`` that ends in SIGNOFF PASS.
+
+Block and pins
+--------------
+
+The block is a hard macro of 159.03 x 318.06 um (CLASS BLOCK, site
+``asap7sc7p5t``), with its routing and supplies on M1 to M7 and nothing
+above M7. Every pin lies on the die's edge. The pin plan assumes R0, with
+the west edge facing reconstruction, the east edge the loop filters and
+the north edge the parser and the fabric.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 12 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Placement
+   * - West
+     - ``rec_*``
+     - 219
+     - M4, M6
+     - 73 per pipe, level with the pipe's band
+   * - East
+     - ``dbk_*``, ``alf_*``
+     - 579
+     - M4, M6
+     - 193 per pipe, level with the pipe's band
+   * - North
+     - ``aps_*``, ``desc_*``, ``clk``, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``ahb_*``, ``hclk``
+     - 261
+     - M5
+     - in that order from west to east
+   * - North
+     - ``scan_in``, ``scan_out``
+     - 32
+     - M7
+     - above the strip of the core that each chain covers
+   * - Core
+     - ``VDD``, ``VSS``
+     - 25 straps each
+     - M7
+     - 0.544 um straps over the full core height
+
+Pipe 0 is the northern band, pipe 2 the southern one. The abstract
+obstructs M1 to M7 over the whole die except the pin shapes, so no SoC
+wire can cross the block. Route to the west and east pins beside the
+block, and to the north pins from above its north edge.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Clock
+     - Function
+     - Insertion at SS, min to max
+     - Insertion at FF, min to max
+     - Mean register arrival, SS and FF
+   * - ``clk``
+     - 1.0 GHz in functional mode, 100 MHz in scan shift
+     - 377 to 456 ps
+     - 222 to 285 ps
+     - 437 and 263 ps
+   * - ``hclk``
+     - 400 MHz in functional mode, 100 MHz in scan shift, with no
+       phase relation to ``clk``
+     - 156 to 180 ps
+     - 88 to 101 ps
+     - 219 and 114 ps
+
+The insertion delays are the rising-edge clock tree paths of the timing
+models of run 7, from an ideal edge at the pin. The mean register
+arrival is sign-off's for run 7, which drives the clock pin through
+``BUFx2_ASAP7_75t_R`` as the SDC does, so it includes that buffer.
+Balance the SoC's tree to these insertion delays. The spread between
+minimum and maximum is the skew inside the block, which the timing
+models already hold.
+
+Each port's budget is the part of the cycle that the logic outside the
+block may take. It counts from the mean clock arrival at the block's
+registers, so an input with a 400 ps budget must be stable at the pin
+400 ps after the clock edge at the block's registers. The timing models
+give the same requirement as setup and hold arcs against the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Ports
+     - Clock
+     - Budget
+     - Note
+   * - ``rec_*`` inputs, ``rec_pic_ready``
+     - ``clk``
+     - 400 ps
+     - valid only, no ready
+   * - ``dbk_*``
+     - ``clk``
+     - 400 ps
+     -
+   * - ``alf_*``, ``alf_ready``
+     - ``clk``
+     - 450 ps
+     - valid and ready
+   * - ``desc_*``, ``desc_ready``
+     - ``clk``
+     - 500 ps
+     -
+   * - ``aps_*``, ``aps_ready``
+     - ``clk``
+     - 550 ps
+     -
+   * - ``ahb_*``, ``ahb_hresetn`` included
+     - ``hclk``
+     - 1250 ps
+     -
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` (chain 15 ``hclk``)
+     - 40% of the period
+     - ``scan_en`` timed in scan shift
+   * - ``rst_n``
+     - none
+     - 1 ns
+     - from the pin to the synchronizer
+
+Each input is timed with a ``BUFx2_ASAP7_75t_R`` driver and each output
+with 10 fF of load. Keep within those, or time the ports with your own.
+
+Resets
 ------
 
-The parser drives one APS stream and one descriptor stream per pipe.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Reset
+     - Minimum length
+     - Note
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 8 ``hclk`` cycles, with both clocks
+       running
+     - asynchronous at the pin, so it may rise and fall at any time.
+       The core leaves reset two or three ``clk`` cycles after it rises.
+   * - ``ahb_hresetn``
+     - 4 ``hclk`` cycles
+     - synchronous to ``hclk``, like the other AHB inputs
+   * - both
+     - the longer of the two
+     -
+
+Either reset may be applied alone. While the core is in reset, the AHB
+slave answers every transfer with ERROR, and ``aps_ready``,
+``desc_ready``, ``rec_pic_ready``, the east valids and ``alf_valid`` are
+low. After ``rst_n`` rises, the slave answers ERROR for about 5 more
+``hclk`` cycles, until it sees the core ready. Wait for an OKAY read of
+the ID register before you rely on the registers. An AHB reset leaves the
+core running. After a core reset, resend every APS that later pictures
+use, because a core reset frees every version. A picture bound before
+that runs with its LMCS disabled and its APS filters missing, which sets
+LMCS_MISSING and FETCH_MISSING_APS.
+
+Interface rules
+---------------
+
+The block cannot check the following rules, or can only flag them, so the
+SoC must keep them.
 
 - Send every LMCS APS and ALF APS in bitstream order, and a picture
-  record at each picture start, in its place in the same order. The
+  record at each picture start, in its place in the same APS stream. The
   record names the pipe that reconstructs the picture. A picture binds
   the versions that are current at its record, so a later APS never
   changes what an earlier picture sees.
@@ -24,21 +196,10 @@ The parser drives one APS stream and one descriptor stream per pipe.
   stalls when no version slot is free or when a pipe's next binding is
   still occupied, and only descriptor progress (``PIC_START`` and
   ``PIC_END``), picture starts in reconstruction and the table loads
-  that follow them release those. Holding the descriptors back until
-  the APS stream moves deadlocks the block.
+  that follow them release those. Holding the descriptors back until the
+  APS stream moves deadlocks the block.
 - Give each picture on its pipe's descriptor stream as ``PIC_START``, its
-  CTB descriptors, and ``PIC_END``, for every picture that has a record.
-  A pipe's next record waits until the fetch unit has taken the previous
-  one at its ``PIC_START``.
-- After a core reset, resend every APS that later pictures use. A core
-  reset frees every version, and no identifier has a current version
-  until a new APS for it is committed. A picture bound before that runs
-  with its LMCS disabled and its APS filters missing, which sets
-  LMCS_MISSING and FETCH_MISSING_APS.
-
-Reconstruction
---------------
-
+  CTB descriptors and ``PIC_END``, for every picture that has a record.
 - Present ``rec_pic_start`` only after the old picture's last sample on
   all five sample inputs (two prediction and two reconstruction luma
   inputs and the chroma residual). Every sample of the start cycle and
@@ -52,104 +213,169 @@ Reconstruction
   first chroma sample of each 64x64 unit, including the first unit of
   every picture, or that unit's chroma takes the previous unit's scale.
 
-The west port has no ready. Each pipe can take two prediction, two
-reconstructed luma and one chroma sample in every cycle, and every
-sample leaves on the east edge exactly 8 cycles later.
-
-Mapped prediction
------------------
-
-The forward-mapped prediction (``dbk_pred_valid``, ``dbk_pred_luma``)
-leaves on the east edge beside deblocking's samples, level with its
-pipe's band, with the same 8-cycle latency and 400 ps output budget. Take
-it there and route it to the reconstruction adder, allowing for that
-latency. The block has no west output for it, so that the sample path
-never turns back across the macro rows.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Pin
-     - Requirement
-   * - ``clk``
-     - 1.0 GHz in functional mode, 100 MHz in scan shift
-   * - ``hclk``
-     - 400 MHz in functional mode, 100 MHz in scan shift, with no phase
-       relation to ``clk``. The stated outcome of a write cut by an AHB
-       reset needs ``clk`` more than twice as fast as ``hclk``.
-   * - ``rst_n``
-     - low for at least 16 ``clk`` cycles and at least 8 ``hclk``
-       cycles, with both clocks running. It may rise and fall at any
-       time, because the block synchronizes it.
-   * - ``ahb_hresetn``
-     - low for at least 4 ``hclk`` cycles, driven synchronously to
-       ``hclk`` like the other AHB inputs
-   * - ``test_mode``
-     - 0 in functional mode, 1 in scan test
-
-Either reset may be applied alone. While the core is in reset, the AHB
-slave answers every transfer with ERROR, and ``aps_ready``,
-``desc_ready``, ``rec_pic_ready``, the east valids and ``alf_valid`` are
-low. The core leaves reset two or three ``clk`` cycles after ``rst_n``
-rises, and the AHB slave answers ERROR for about 5 more ``hclk`` cycles,
-until it sees the core ready. After a core reset, wait for an OKAY read
-of the ID register before you rely on the registers. An AHB reset leaves
-the core running.
+The west port has no ready. Each pipe takes two prediction, two
+reconstructed luma and one chroma sample in every cycle, and every sample
+leaves on the east edge exactly 8 cycles later. The forward-mapped
+prediction (``dbk_pred_valid``, ``dbk_pred_luma``) also leaves on the east
+edge with the same latency, so route it from there to the reconstruction
+adder.
 
 Power
 -----
 
 The package feed points are taken to lie on a 40 um grid on M7, VDD and
 VSS alternating in both directions, starting 20 um from the die's
-lower-left corner. The block's IR analysis assumes that each bump lands
-on a 10 um square pad that connects every M7 strap of its rail under
-it. The package design must confirm this pad size. The drop with one
-connection point per bump is reported beside the figure with the pad, so
-that you can judge the package without the pad. The block places three
-M7 straps of each rail under every pad, 3.6 um apart, so the pad carries
-current into three straps at once, and the figure with one point per bump
-is much higher. The README gives both figures and the run that made them.
+lower-left corner, which gives 16 points for each rail. The block's IR
+analysis assumes that each bump lands on a 10 um square pad that
+connects every M7 strap of its rail under it. The block places three M7
+straps of each rail under every pad, 3.6 um apart. The package design must
+confirm this pad size.
 
-The static drop limit of the block is 3% of the supply on each rail,
-21 mV at 0.70 V. If the SoC's grid adds its own drop, the two share the
-SoC's limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Static drop, 10 um pads (limit 3%)
+     - 2.56%
+     - 2.56%
+   * - Static drop, one point per bump
+     - 4.67%
+     - 4.63%
+
+Both drops are sign-off's for run 7, the second from ``make ir-bumps``.
+Without the pad, one point per bump breaks the 3% limit, so the pad is
+needed. The limit is the block's share. If the SoC's grid adds its own
+drop, the two share the SoC's limit.
+
+The block draws 107.1 mW in run 7, from sign-off's power analysis with
+the switching activity of the testbench's sustained workload, in which
+every pipe takes 2 luma and 1 chroma samples per cycle. Of that, the 20
+SRAM macros take 83.6 mW.
 
 Test
 ----
 
-The block has 16 scan chains. Chains 0 to 14 shift on ``clk`` and chain
-15 on ``hclk``. Drive ``test_mode`` high during scan test, which enables
+The block has 16 scan chains, with scan flip-flops that have only an
+inverted output, so a chain inverts where it has an odd number of
+inverting stages. Drive ``test_mode`` high during scan test, which enables
 every clock gate and bypasses the reset synchronizer so that ``rst_n``
-acts directly. The SRAMs are not on the chains.
+acts directly. The SRAMs are not on the chains. The chain lengths below
+are from the scan shift simulation of run 7's routed netlist, which
+shifted every bit through each chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Polarity from ``scan_in`` to ``scan_out``
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk``
+     - 922 each
+     - straight
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 921 each
+     - inverting
+   * - 15
+     - ``hclk``
+     - 63
+     - inverting
 
 Hand-off views
 --------------
 
-The block is handed over as views of one clean run that signs off:
+``make views`` builds the views from the flow's final database and
+sign-off's parasitics of the same layout, without rerunning the flow,
+and checks them. It fails if ``6_final.odb`` or the parasitics are
+missing, or if the parasitics are older than the database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the layout, with no shape above M7
-   * - LEF
-     - the abstract, with pins and blockages on M1 to M7
-   * - Liberty
-     - the timing model at the slow and fast corners
-   * - netlist
-     - the final gate-level Verilog
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - the constraints of the functional and scan shift modes
+   * - ``gavle_lmcs.gds``
+     - the layout with cells and macros merged, checked for shapes above
+       M7
+   * - ``gavle_lmcs.lef``
+     - the abstract: size, site, pins, and M1 to M7 obstructed over the
+       whole die except the pins
+   * - ``gavle_lmcs_slow.lib``, ``gavle_lmcs_fast.lib``
+     - the functional-mode timing models at SS (0.63 V, 100 C) and FF
+   * - ``gavle_lmcs.v``
+     - the final netlist
+   * - ``gavle_lmcs_slow.spef``, ``gavle_lmcs_fast.spef``
+     - sign-off's extracted parasitics at SS and FF
+   * - ``gavle_lmcs_func.sdc``, ``gavle_lmcs_shift.sdc``
+     - the constraints of the functional and scan shift modes as signed
+       off
 
-Take all six from one run of ``make signoff`` that ends in SIGNOFF PASS,
-and never mix views of different runs. The SDC files are those under
-``constraints/``.
+Each timing model is written in a session that reads only its corner's
+Liberty and parasitics, from the functional constraints without the
+input driver and the output load, which the parent gives. The model has
+no derate and no clock uncertainty, so apply yours at the top, including
+the larger derate that the SRAMs' typical-only views need. The SPEF of
+the two corners is the same, because the kit has one set of extraction
+rules. The constraints source the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``), which places each budget at the mean clock
+arrival.
+
+The views are checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it does
+   * - GDS layers
+     - ``make gds-check`` on the copy, which fails on any shape above M7
+   * - Abstract
+     - ``scripts/check_abstract.py`` reads the LEF back and fails on a
+       netlist port without a pin, a pin off its planned edge or layer,
+       a layer other than M1 to M7, a size other than the die's, or an
+       obstruction that leaves routing open or covers a pin. It is run on
+       five damaged copies (``tests/cases/damage_abstract.py``), and
+       ``make views`` fails unless it fails on each.
+   * - Timing models
+     - ``scripts/check_timing_model.py`` times up to three ports of each group
+       (west inputs and ``rec_pic_ready``, east outputs, the ALF stream
+       both ways, APS, descriptors, AHB on ``hclk``) from each model in a
+       wrapper and from the routed netlist with its parasitics at the same
+       corner, and fails on a setup, hold or latest-arrival difference
+       over 5 ps.
+
+In run 7 every check passed. The largest differences between model and
+routed block were 0.00 ps in setup and hold and 1.30 ps (SS) and 1.35 ps
+(FF) in the latest clock-to-output arrival.
+
+What was not checked
+--------------------
+
+- The timing models hold one clock-to-output arc per output, its latest
+  arrival. Over the 617 outputs with a clocked path, the earliest arrival
+  lies up to 95.9 ps (SS) and 42.8 ps (FF) before it in run 7, at
+  ``alf_valid[0]``, so hold on paths that leave the block is up to that
+  much optimistic at the top. Time those paths flat with the netlist and
+  SPEF, or keep that margin.
+- The model's input arcs are single values, taken with an ideal edge at
+  the pin, so they do not follow a slow driver's slew.
+- Only the functional mode has a timing model. Time scan shift flat.
+- The timing check compares 31 ports at each corner, up to three of each
+  group, not every port.
+- The abstract carries no antenna data.
+- The SRAM macros have typical-only timing and power views. Every
+  figure that rests on them, the power, the drop and timing through the
+  macros, is an estimate.
+- The abstract check compares pins with their planned edge and layer, not
+  with their position along the edge. The GDS was checked for layers
+  only. DRC and LVS of the block are sign-off's, in the run that made
+  the views.
+- The views of run 7 come from a run that does not sign off.

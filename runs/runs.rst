@@ -222,3 +222,4 @@ Records
    first_full_pass
    grid_and_tree
    second_pass
+   handoff_views
