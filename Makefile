@@ -115,7 +115,7 @@ bench:
 model:
 	model/murphi/run.sh
 
-# Hand-off views from the final database and sign-off's parasitics, with their checks; the flow is not rerun
+# Hand-off views and their checks, from the final database and sign-off's parasitics without rerunning the flow
 HANDOFF := build/handoff
 views:
 	@test -f $(RESULTS)/6_final.odb || { echo "views: FAIL: no $(RESULTS)/6_final.odb, build it with make final or make signoff"; exit 1; }

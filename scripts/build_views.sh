@@ -24,7 +24,7 @@ fail() {
   exit 1
 }
 
-# Check the inputs: the final database and its files, and sign-off's parasitics of the same layout
+# Check the final database, its files and sign-off's parasitics of the same layout
 for file in "$results/6_final.odb" "$results/6_final.v" "$results/6_final.gds" "$objects/vars.sh"; do
   [ -f "$file" ] || fail "$file is missing; the views are built from a finished flow (make final or make signoff)"
 done
