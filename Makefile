@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all platform sdc synth floorplan sources place constraints cts route final views check scan-check gds-check size-check unit-count hold-buffers ir-bumps picture early bench model signoff ci clean
+.PHONY: all platform sdc synth floorplan sources place constraints cts route eco final views check scan-check gds-check size-check unit-count hold-buffers ir-bumps picture early bench model signoff ci clean
 
 all: final
 
@@ -52,7 +52,18 @@ cts: platform sdc
 route: platform sdc
 	$(ORFS) route
 
-final: platform sdc
+# Repair on the routed database with extracted wires, written as the input of the final report and GDS
+# It runs again only once detailed routing has written a newer database.
+ECO_LOG := $(BUILD)/logs/asap7/gavle_lmcs/base/5_4_eco.log
+eco: route
+	if [ ! -f $(RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
+		$(ORFS) vars > /dev/null && \
+		bash -c "cd $(FLOW_HOME) && . $(CURDIR)/$(OBJECTS)/vars.sh && $(OPENROAD) $(CURDIR)/flow/eco.tcl" \
+			> $(ECO_LOG) 2>&1 || { tail -n 30 $(ECO_LOG); rm -f $(RESULTS)/6_1_fill.odb; exit 1; }; \
+		grep '^eco:' $(ECO_LOG); \
+	fi
+
+final: eco
 	$(ORFS) finish
 
 # Package feed points from the floorplan
@@ -142,6 +153,7 @@ ir-bumps:
 signoff: final
 	status=0; \
 	signoff run signoff/gavle_lmcs.toml --record || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory ir-bumps || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory size-check || status=1; \

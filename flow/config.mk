@@ -19,8 +19,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# Repair margins before routing
+# They cover how far the estimates that repair works from stood from sign-off in run 7, at the endpoints that
+# repair left near its target: hold up to 18.8 ps and setup up to 12.8 ps optimistic at global route.
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
+
+# Repair margins on the routed database
+# There the flow's extraction read hold at most 6.8 ps optimistic against sign-off and setup at most 9.2 ps, and
+# rerouting every wire moves an unchanged endpoint by a few picoseconds more.
+export ECO_HOLD_MARGIN = 12
+export ECO_SETUP_MARGIN = 10
 # Repair slew to 85% of the limit, since sign-off's extraction read data pins up to 19 ps over after a repair to 100%
 export SLEW_MARGIN = 15
 

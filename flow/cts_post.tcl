@@ -5,7 +5,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Order each scan chain by clock leaf, then repair the new scan wires
+source $::env(GAVLE_ROOT)/flow/scan_restitch.tcl
 estimate_parasitics -placement
+repair_design_helper
 
 # Delay early clock-gate branches
 # The tree builder balances gated branches with whole buffers and left some gates' registers about 20 ps

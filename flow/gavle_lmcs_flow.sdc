@@ -20,12 +20,15 @@ set_false_path -from [get_ports test_mode]
 unset_path_exceptions -hold -from [get_ports rst_n]
 
 # Input hold margin
-# Hold at the west input registers came out up to 7 ps short at sign-off while the flow, with both corners in one
-# session, saw them met with its 20 ps margin. The flow therefore repairs hold from the clocked inputs against
-# 25 ps more.
+# At global route the flow's view of hold from the clocked inputs stood up to 33.6 ps optimistic against
+# sign-off in run 7, 13.6 ps more than the repair margin covers, so repair before routing works against 15 ps
+# more. On the routed database the gap is under 6 ps, so the repair there sets the margin to 0.
+if { ![info exists ::input_hold_margin] } {
+  set ::input_hold_margin 15
+}
 set core [at_mean_arrival clk]
 set clocked_inputs [get_ports -filter "direction == input" {rec_* alf_ready desc_* aps_*}]
-set_input_delay {*}$core -min -25 $clocked_inputs
+set_input_delay {*}$core -min [expr { -$::input_hold_margin }] $clocked_inputs
 
 # Fanout limit
 # Slew on a long net here is set by its wire, and the placement estimate under-reads the routed wire the more,

@@ -1,0 +1,126 @@
+# Repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Read the constraints with port budgets from the built tree
+# The extra hold margin on clocked inputs covers the estimates before routing, so it is left out here.
+set ::clock_tree_built 1
+set ::input_hold_margin 0
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+# Every corner reads the same extraction, as sign-off does.
+set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Report the misses before repair
+proc report_state { label } {
+  puts "eco: $label"
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_check_types -max_slew -max_capacitance -violators
+  puts "eco: $label slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+}
+report_state "routed database"
+
+# Record each signal net's pins and the masters and places of its cells
+proc net_shapes { block } {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew, capacitance, setup and hold with the routed wires
+remove_fillers
+set cells_before [llength [$block getInsts]]
+set shapes_before [net_shapes $block]
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the nets whose pins changed or moved
+set changed 0
+dict for {name pins} [net_shapes $block] {
+  if { ![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins } {
+    incr changed
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets changed"
+
+# Route the changed nets globally, then every net in detail
+# Incremental detailed routing on this database read the kept wires as 2.5 million markers in its first pass
+# (shorts and rect-only shapes on M2 to M7), so every signal wire is removed and detailed routing starts again
+# from the global routes, which stay as they were for the nets that did not change.
+global_route -end_incremental
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
+if { [detailed_route_num_drvs] > 0 } {
+  error "eco: [detailed_route_num_drvs] routing violations left"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the misses after repair, with the new wires extracted
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_state "after repair"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,156 @@
+# Scan chain order by clock leaf
+
+# Each chain keeps its flip-flops and its ends, and only their order changes: the flip-flops that hang on one leaf
+# of the built tree follow each other, leaves in the order of their first flip-flop on the chain. A link between
+# leaves can see 50 ps of skew at the fast corner, while one within a leaf sees under 2 ps, so such links need no
+# hold buffer.
+set block [ord::get_db_block]
+set ::flop_master SDFHx1_ASAP7_75t_R
+
+# Follow a scan input back through buffers to the flip-flop or port that drives it
+proc scan_source { net } {
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [list port $bterm]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return {}
+    }
+    set inst [$driver getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list inst $inst]
+  }
+  return {}
+}
+
+# Read a chain back from its scan output to its scan input
+# The result is the input net after the port's buffer, the flip-flops in order, and the buffer pin that the last
+# flip-flop drives on the way to the scan output.
+proc chain_order { block chain } {
+  set end_pin {}
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      utl::error FLW 970 "scan_restitch: scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set end_pin [$inst findITerm A]
+    set net [$end_pin getNet]
+  }
+  if { $end_pin eq {} } {
+    utl::error FLW 971 "scan_restitch: scan_out\[$chain\] has no buffer"
+  }
+  set order {}
+  lassign [list inst $inst] kind object
+  while { $kind eq "inst" } {
+    if { [[$object getMaster] getName] ne $::flop_master || [llength $order] > 20000 } {
+      utl::error FLW 972 "scan_restitch: chain $chain meets [$object getName] on its way back"
+    }
+    set order [linsert $order 0 $object]
+    lassign [scan_source [[$object findITerm SI] getNet]] kind object
+  }
+  if { $kind ne "port" || [$object getName] ne "scan_in\[$chain\]" } {
+    utl::error FLW 973 "scan_restitch: chain $chain does not start at its scan input"
+  }
+  set start [$object getNet]
+  set loads [lmap iterm [$start getITerms] { $iterm getInst }]
+  if { [llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]] } {
+    set start [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  return [list $start $order $end_pin]
+}
+
+# Take a pin off its net, and remove the buffers that are left with no load, up to the net that it moves to
+proc detach { iterm keep } {
+  set net [$iterm getNet]
+  $iterm disconnect
+  while { $net ne "NULL" && $net ne $keep && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if { ![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::removed_buffers
+    set net $input
+  }
+}
+
+# Keep a synchronizer's stages together: the second stage takes the first one's output as data
+proc feeds_data { first second } {
+  set net [[$first findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] eq $second && [[$iterm getMTerm] getName] eq "D" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::removed_buffers 0
+set leaf_links_before 0
+set leaf_links_after 0
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  lassign [chain_order $block $chain] start order end_pin
+
+  # Group the units by the clock net at their first flip-flop
+  set units {}
+  foreach inst $order {
+    if { [llength $units] > 0 && [feeds_data [lindex $units end end] $inst] } {
+      lset units end [concat [lindex $units end] [list $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set leaves [dict create]
+  foreach unit $units {
+    dict lappend leaves [[[[lindex $unit 0] findITerm CLK] getNet] getName] $unit
+  }
+  set new_order {}
+  dict for {leaf members} $leaves {
+    foreach unit $members {
+      lappend new_order {*}$unit
+    }
+  }
+
+  # Count the links that stay on one leaf
+  foreach list [list $order $new_order] counter {leaf_links_before leaf_links_after} {
+    for { set i 1 } { $i < [llength $list] } { incr i } {
+      if { [[[lindex $list $i-1] findITerm CLK] getNet] eq [[[lindex $list $i] findITerm CLK] getNet] } {
+        incr $counter
+      }
+    }
+  }
+
+  # Connect the scan inputs in the new order
+  set previous $start
+  foreach inst $new_order {
+    set scan_input [$inst findITerm SI]
+    if { [$scan_input getNet] ne $previous } {
+      detach $scan_input $previous
+      $scan_input connect $previous
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if { [$end_pin getNet] ne $previous } {
+    detach $end_pin $previous
+    $end_pin connect $previous
+  }
+  puts $report "chain $chain [llength $new_order] [lmap inst $new_order {$inst getName}]"
+}
+close $report
+puts "scan_restitch: links within one clock leaf $leaf_links_before before, $leaf_links_after after,\
+  $::removed_buffers buffers left without load removed"
