@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all platform sdc synth floorplan sources place constraints cts route final views check scan-check gds-check size-check hold-buffers ir-bumps picture early bench model signoff ci clean
+.PHONY: all platform sdc synth floorplan sources place constraints cts route final views check scan-check gds-check size-check hold-buffers hold-classes ir-bumps picture early bench model signoff ci clean
 
 all: final
 
@@ -85,6 +85,12 @@ size-check:
 # Hold buffers, and those ahead of SRAM inputs
 hold-buffers:
 	CHECK_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl
+
+# Hold buffers by the class of path that they serve, at the fast corner
+hold-classes:
+	$(ORFS) vars
+	bash -c ". $(OBJECTS)/vars.sh && CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+		$(OPENROAD) scripts/hold_classes.tcl"
 
 # Scan shift through every chain
 SCAN_DB ?= $(RESULTS)/6_final.odb
