@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all platform sdc synth floorplan sources place constraints cts route eco final views check scan-check gds-check size-check unit-count hold-buffers ir-bumps picture early bench model signoff ci clean
+.PHONY: all platform sdc synth floorplan sources place constraints cts route eco final views check scan-check gds-check size-check unit-count hold-buffers hold-classes ir-bumps picture early bench model signoff ci clean
 
 all: final
 
@@ -106,6 +106,12 @@ unit-count:
 hold-buffers:
 	CHECK_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl
 
+# Hold buffers by the class of path that they serve, at the fast corner
+hold-classes:
+	$(ORFS) vars
+	bash -c ". $(OBJECTS)/vars.sh && CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
+		$(OPENROAD) scripts/hold_classes.tcl"
+
 # Scan shift through every chain
 SCAN_DB ?= $(RESULTS)/6_final.odb
 scan-check:
@@ -158,6 +164,7 @@ signoff: final
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory size-check || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
+	$(MAKE) --no-print-directory hold-classes || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory gds-check || status=1; \
 	FOUR_STATE_OUT=build/four_state scripts/four_state_check.sh || status=1; \
