@@ -684,8 +684,14 @@ in the ``clk`` domain and chain 15 is in the ``hclk`` domain, so no chain
 crosses clocks. Scan insertion swaps the flip-flops for scan flip-flops
 after the floorplan and stitches the chains by location after a first
 placement, keeping the two stages of each synchronizer together, first
-stage first. On the 3-pipe netlist it swapped 13,909 flip-flops. Chains 0
-to 14 hold 922 or 923 flip-flops each and chain 15 holds 66.
+stage first. Once the clock tree is built, each chain is put in a new
+order so that the flip-flops on one leaf of the tree follow each other,
+leaves in the order of their first flip-flop. A link within a leaf sees
+under 2 ps of clock skew at the fast corner and a link between leaves up
+to 52 ps, so links within a leaf need no hold buffer. On run 7's tree
+this raised the links within a leaf from 8,934 to 12,784 of 13,871. On the
+3-pipe netlist scan insertion swapped 13,887 flip-flops. Chains 0 to 14
+hold 921 or 922 flip-flops each and chain 15 holds 63.
 
 .. list-table::
    :header-rows: 1
@@ -1033,3 +1039,63 @@ supply, 21 mV on each rail at the power corner. Both figures are
 estimates until signoff's power and IR checks run on the routed design,
 and every figure that rests on the macros' typical-only views is an
 estimate.
+
+Timing closure
+--------------
+
+Repair before routing works from estimated wires, and sign-off times the
+routed block with extracted wires, so each repair works against a margin
+that covers the gap measured between the two. The margins below come
+from run 7, in which every endpoint of the routed block was timed both
+ways (``scripts/timing_compare.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Repair
+     - Margin
+     - Reason
+   * - Setup, after the tree and at global route
+     - 15 ps
+     - the global-route estimate read near-critical endpoints up to
+       12.8 ps better than sign-off
+   * - Hold, after the tree and at global route
+     - 20 ps
+     - the global-route estimate read endpoints near the repair's target
+       up to 18.8 ps better than sign-off
+   * - Hold from clocked inputs, before routing
+     - 15 ps more
+     - the estimate read these paths up to 33.6 ps better than sign-off,
+       13.6 ps more than the hold margin covers
+   * - Setup on the routed database
+     - 10 ps
+     - the flow's extraction read setup at most 9.2 ps better than
+       sign-off's
+   * - Hold on the routed database
+     - 12 ps
+     - the flow's extraction read hold at most 6.8 ps better than
+       sign-off's, and routing again moves an unchanged endpoint by a few
+       picoseconds
+   * - Slew
+     - 15%
+     - extracted data pins read up to 19 ps over a repair to the full
+       limit
+
+Slew on a long net is set by its wire, and the estimate under-reads a
+routed wire the more, the wider the net spreads. The flow therefore
+limits fanout to 32. A 108-load net in run 7 read 128 ps at placement and
+374 ps once routed at the slow corner, and at 32 loads the same spread
+would read about 110 ps. Most output registers drive their pin through
+the x1 inverter after the scan flip-flop's QN, and many sit far from the
+pin, so the flow upsizes to x4 every inverter or buffer that drives an
+output wire of more than 40 um.
+
+After detailed routing, a repair stage extracts the routed wires, repairs
+slew, capacitance, setup and hold at both corners with the margins of the
+routed database, places only the new and resized cells, and routes again
+(``flow/eco.tcl``). The port budgets are read again there from the built
+tree. Detailed routing in place of the kept wires read them as millions
+of markers in this version of the router, so the stage removes every
+signal wire and routes the block again from its global routes, which
+change only for the nets that the repair touched.
