@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the constraints with port budgets from the built tree
 # The extra hold margin on clocked inputs covers the estimates before routing, so it is left out here.
@@ -77,6 +78,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
