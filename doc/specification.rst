@@ -863,7 +863,9 @@ unit, and of the ingest unit, the version manager, the read port or the
 ROM, each of which is more than 1,500 cells. It does not catch the loss
 of a picture control or of the register block, which are smaller than
 the tolerance. The routed count is not checked. It spread by
-627 cells over the same runs (80,673, 80,046 and 80,201).
+627 cells over the same runs (80,673, 80,046 and 80,201). Run 8, whose
+flow limits fanout to 32 (see Timing closure), placed 70,521 cells, 509
+more than run 7, which the fanout buffers account for.
 
 The requirements estimate about 50,000 placed cells. That estimate was
 made for 4 pipes before any RTL existed, and it stays beside the plan as
