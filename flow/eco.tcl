@@ -95,35 +95,14 @@ dict for {name pins} [net_shapes $block] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets changed"
 
-# Route the changed nets globally, then every net in detail
+# Route the changed nets globally and remove every signal wire
 # Incremental detailed routing on this database read the kept wires as 2.5 million markers in its first pass
-# (shorts and rect-only shapes on M2 to M7), so every signal wire is removed and detailed routing starts again
-# from the global routes, which stay as they were for the nets that did not change.
+# (shorts and rect-only shapes on M2 to M7), so every signal wire is removed and flow/eco_route.tcl routes
+# the block again in detail from the global routes, which stay as they were for the nets that did not change.
 global_route -end_incremental
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
-if { [detailed_route_num_drvs] > 0 } {
-  error "eco: [detailed_route_num_drvs] routing violations left"
-}
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Report the misses after repair, with the new wires extracted
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_state "after repair"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -41,7 +41,10 @@ proc chain_order { block chain } {
       utl::error FLW 970 "scan_restitch: scan_out\[$chain\] has no driver"
     }
     set inst [$driver getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
+
+    # Stop at a buffer that also drives other logic, so that moving the chain's end leaves that logic alone
+    set loads [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+    if { ![string match BUF* [[$inst getMaster] getName]] || ($end_pin ne {} && $loads != 1) } {
       break
     }
     set end_pin [$inst findITerm A]
@@ -49,6 +52,10 @@ proc chain_order { block chain } {
   }
   if { $end_pin eq {} } {
     utl::error FLW 971 "scan_restitch: scan_out\[$chain\] has no buffer"
+  }
+  lassign [scan_source [$end_pin getNet]] kind inst
+  if { $kind ne "inst" } {
+    utl::error FLW 974 "scan_restitch: chain $chain has no flip-flop before its scan output"
   }
   set order {}
   lassign [list inst $inst] kind object
@@ -99,7 +106,51 @@ proc feeds_data { first second } {
   return 0
 }
 
+# Name the logical source of every input pin other than a scan input, through buffers
+# The chain order must leave every one of them as it was.
+proc logic_source { net } {
+  for { set hops 0 } { $hops < 64 && $net ne "NULL" } { incr hops } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return none
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return "[$inst getName] [[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return unresolved
+}
+
+proc logic_sources { block } {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "SI" } {
+        continue
+      }
+      dict set sources "[$inst getName] [[$iterm getMTerm] getName]" [logic_source [$iterm getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]] } {
+      dict set sources "port [$bterm getName]" [logic_source [$bterm getNet]]
+    }
+  }
+  return $sources
+}
+
 set ::removed_buffers 0
+set sources_before [logic_sources $block]
 set leaf_links_before 0
 set leaf_links_after 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -152,5 +203,19 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   puts $report "chain $chain [llength $new_order] [lmap inst $new_order {$inst getName}]"
 }
 close $report
+
+# Check that no functional pin changed its source
+set changed 0
+set sources_after [logic_sources $block]
+dict for {pin source} $sources_before {
+  if { ![dict exists $sources_after $pin] || [dict get $sources_after $pin] ne $source } {
+    incr changed
+    puts "scan_restitch: $pin moved from $source"
+  }
+}
+if { $changed > 0 } {
+  utl::error FLW 975 "scan_restitch: $changed functional pins changed their source"
+}
+puts "scan_restitch: [dict size $sources_before] functional pins keep their sources"
 puts "scan_restitch: links within one clock leaf $leaf_links_before before, $leaf_links_after after,\
   $::removed_buffers buffers left without load removed"

@@ -1,0 +1,45 @@
+# Detailed routing after the repair on the routed database
+
+# Route in a session of its own, as the flow does
+# Routed in the session of the repair, the block came out without the router's patches and wire extensions
+# (none of the 117,062 patch shapes of the first routing), and sign-off's deck read 24,091 V1 enclosure markers.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_grt.odb 5_route.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set ::input_hold_margin 0
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Route every signal net
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
+if { [detailed_route_num_drvs] > 0 } {
+  error "eco: [detailed_route_num_drvs] routing violations left"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the misses after repair, with the new wires extracted
+proc report_state { label } {
+  puts "eco: $label"
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_check_types -max_slew -max_capacitance -violators
+  puts "eco: $label slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+}
+set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_state "after repair"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
