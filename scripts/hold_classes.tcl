@@ -384,7 +384,7 @@ proc spread { values } {
 set labels {
   scan "scan shift (flip-flop or scan-in port to SI)"
   crossing "crossings (synchronizer first stages, clk and hclk)"
-  input_margin "clocked inputs under the 25 ps input margin"
+  input_margin "clocked inputs under the input hold margin"
   input_other "other clocked inputs (AHB, scan enable)"
   function "register to register in function (D, SE, clock-gate enable)"
   sram "SRAM inputs"
