@@ -215,7 +215,8 @@ foreach class $classes {
 }
 set input_groups [dict create]
 set input_slacks {}
-set input_margin 25
+# Match the input hold margin of flow/gavle_lmcs_flow.sdc
+set input_margin 15
 set input_margin_only 0
 set mixed 0
 set links {}
