@@ -27,10 +27,12 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
 
 # Repair margins on the routed database
-# There the flow's extraction read hold at most 6.8 ps optimistic against sign-off and setup at most 9.2 ps, and
-# rerouting every wire moves an unchanged endpoint by a few picoseconds more.
-export ECO_HOLD_MARGIN = 12
+# The flow's extraction read the 20 worst hold endpoints of run 7 within 3.5 ps of sign-off and run 8's worst
+# equal to it, setup at most 9.2 ps optimistic, and slew within 1%. Routing again after a repair loses the
+# router's patch shapes (see flow/eco_route.tcl), so the margins stop at what sign-off needs.
+export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 10
+export ECO_SLEW_MARGIN = 5
 # Repair slew to 85% of the limit, since sign-off's extraction read data pins up to 19 ps over after a repair to 100%
 export SLEW_MARGIN = 15
 

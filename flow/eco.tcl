@@ -32,7 +32,8 @@ proc report_state { label } {
 }
 report_state "routed database"
 
-# Record each signal net's pins and the masters and places of its cells
+# Record each signal net's pins and the footprints and places of its cells
+# A cell that changes only its threshold voltage keeps its layout, so its wires need no new route.
 proc net_shapes { block } {
   set shapes [dict create]
   foreach net [$block getNets] {
@@ -42,8 +43,8 @@ proc net_shapes { block } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
@@ -64,7 +65,7 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -93,7 +94,20 @@ dict for {name pins} [net_shapes $block] {
     incr changed
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets changed"
+set added [expr { [llength [$block getInsts]] - $cells_before }]
+puts "eco: $added cells added, $changed nets changed"
+
+# Keep the routed wires when no net changed
+# Threshold-voltage swaps alone then go to the final report on the routed database as it stands.
+if { $added == 0 && $changed == 0 } {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  file delete $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  puts "eco: no net changed, so the routed wires stand"
+  exit
+}
 
 # Route the changed nets globally and remove every signal wire
 # Incremental detailed routing on this database read the kept wires as 2.5 million markers in its first pass

@@ -1,8 +1,13 @@
 # Detailed routing after the repair on the routed database
 
-# Route in a session of its own, as the flow does
-# Routed in the session of the repair, the block came out without the router's patches and wire extensions
-# (none of the 117,062 patch shapes of the first routing), and sign-off's deck read 24,091 V1 enclosure markers.
+# Route in a session of its own
+# A block routed again here, in the repair's session as in one of its own, came out without the router's
+# patch shapes and wire extensions (117,062 and 8,547 after the first routing, 0 and 43 here), and sign-off's
+# deck read 24,091 V1 enclosure markers. Only a repair that changes a net's pins comes here.
+if { ![file exists $::env(RESULTS_DIR)/5_4_eco_grt.odb] } {
+  puts "eco: nothing to route"
+  exit
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_route.sdc
 set block [ord::get_db_block]
