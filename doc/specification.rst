@@ -1075,14 +1075,17 @@ ways (``scripts/timing_compare.tcl``).
      - the flow's extraction read setup at most 9.2 ps better than
        sign-off's
    * - Hold on the routed database
-     - 12 ps
-     - the flow's extraction read hold at most 6.8 ps better than
-       sign-off's, and routing again moves an unchanged endpoint by a few
-       picoseconds
-   * - Slew
+     - 5 ps
+     - the flow's extraction read the 20 worst hold endpoints of run 7
+       within 3.5 ps of sign-off's, and run 8's worst equal to it
+   * - Slew, before routing
      - 15%
      - extracted data pins read up to 19 ps over a repair to the full
        limit
+   * - Slew and capacitance on the routed database
+     - 5%
+     - the flow's extraction read run 7's worst slew within 1% of
+       sign-off's
 
 Slew on a long net is set by its wire, and the estimate under-reads a
 routed wire the more, the wider the net spreads. The flow therefore
@@ -1093,11 +1096,14 @@ the x1 inverter after the scan flip-flop's QN, and many sit far from the
 pin, so the flow upsizes to x4 every inverter or buffer that drives an
 output wire of more than 40 um.
 
-After detailed routing, a repair stage extracts the routed wires, repairs
-slew, capacitance, setup and hold at both corners with the margins of the
-routed database, places only the new and resized cells, and routes again
-(``flow/eco.tcl``). The port budgets are read again there from the built
-tree. Detailed routing in place of the kept wires read them as millions
-of markers in this version of the router, so the stage removes every
-signal wire and routes the block again from its global routes, which
-change only for the nets that the repair touched.
+After detailed routing, a repair stage extracts the routed wires and
+repairs slew, capacitance, setup and hold at both corners with the
+margins of the routed database (``flow/eco.tcl``). The port budgets are
+read again there from the built tree. A threshold-voltage swap keeps the
+cell's layout, so when the repair changes no net's pins the routed wires
+stand. Otherwise it places only the new and resized cells and routes the
+block again (``flow/eco_route.tcl``). Detailed routing in place of the
+kept wires read them as millions of markers in this version of the
+router, and a block routed a second time came out without the router's
+patch shapes, which sign-off's deck then flags, so the margins of the
+routed database are kept to what sign-off needs.
