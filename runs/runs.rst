@@ -209,6 +209,60 @@ without macros. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 11,641
+   * - eco-7
+     - run 7's routed database, flow/eco.tcl of 6e6b7da
+     - repair stage, incremental detailed route (stopped)
+     - +0.1 after repair, before routing
+     - -
+     - -
+     - -
+     - 2,534,160 markers after the first pass
+     - -
+   * - eco-7
+     - same, full detailed route, 869fb99 with the fanout limit
+     - repair stage, 880 cells added, routed again
+     - -84.6 (flow)
+     - -
+     - +11.3 (flow)
+     - -
+     - 0 (router)
+     - -
+   * - run 8
+     - c1f99d6, moved to 869fb99 before the repair stage
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 70,521 cells
+   * - run 8
+     - same
+     - clock tree and repair (flow)
+     - +16.8
+     - 0
+     - -8.3
+     - -
+     - -
+     - -
+   * - run 8
+     - same
+     - global route and repair (flow)
+     - +16.6
+     - 0
+     - +20.0
+     - 0
+     - -
+     - -
+   * - run 8
+     - same
+     - detailed route, repair stage (19 cells, routed again), sign-off (FAIL, ``closure``)
+     - +29.9 at sign-off
+     - 0
+     - +8.6 at sign-off
+     - -
+     - 24,126 (sign-off deck)
+     - 11,559
 
 Records
 -------
@@ -223,3 +277,4 @@ Records
    grid_and_tree
    second_pass
    handoff_views
+   closure
