@@ -88,12 +88,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # Count the nets whose pins changed or moved
-set changed 0
+set changed_nets {}
 dict for {name pins} [net_shapes $block] {
   if { ![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins } {
-    incr changed
+    lappend changed_nets $name
   }
 }
+set changed [llength $changed_nets]
 set added [expr { [llength [$block getInsts]] - $cells_before }]
 puts "eco: $added cells added, $changed nets changed"
 
@@ -109,13 +110,13 @@ if { $added == 0 && $changed == 0 } {
   exit
 }
 
-# Route the changed nets globally and remove every signal wire
-# Incremental detailed routing on this database read the kept wires as 2.5 million markers in its first pass
-# (shorts and rect-only shapes on M2 to M7), so every signal wire is removed and flow/eco_route.tcl routes
-# the block again in detail from the global routes, which stay as they were for the nets that did not change.
+# Route the changed nets globally and remove their wires
+# Routed again in full after a repair, the block came out without the router's patch shapes (see
+# flow/eco_route.tcl), so only the wires of the changed nets go, and the router keeps every other wire.
 global_route -end_incremental
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }

@@ -1,9 +1,9 @@
 # Detailed routing after the repair on the routed database
 
-# Route in a session of its own
-# A block routed again here, in the repair's session as in one of its own, came out without the router's
-# patch shapes and wire extensions (117,062 and 8,547 after the first routing, 0 and 43 here), and sign-off's
-# deck read 24,091 V1 enclosure markers. Only a repair that changes a net's pins comes here.
+# Route the changed nets in a session of its own
+# With every wire removed, the block routed again here, or in the repair's session, came out without the
+# router's patch shapes and wire extensions (117,062 and 8,547 after the first routing, 0 and 43 here), and
+# sign-off's deck read 24,091 V1 enclosure markers. The router keeps the wires of the nets that did not change.
 if { ![file exists $::env(RESULTS_DIR)/5_4_eco_grt.odb] } {
   puts "eco: nothing to route"
   exit
@@ -16,7 +16,6 @@ set ::input_hold_margin 0
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Route every signal net
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
