@@ -65,6 +65,40 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
 global_route -start_incremental
+
+# Swap the drivers of slew misses to a faster threshold voltage first
+# A swap keeps the cell's layout and so its wires, where a buffer or a larger cell needs new routes.
+set db [ord::get_db]
+set swapped 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set drivers {}
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+      lappend drivers [[$net getFirstOutput] getInst]
+    }
+  }
+  foreach inst [lsort -unique $drivers] {
+    set name [[$inst getMaster] getName]
+    if { [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster] } {
+      set master [$db findMaster $faster]
+      if { $master ne "NULL" } {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+}
+puts "eco: $swapped drivers of slew misses swapped to a faster threshold voltage"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
