@@ -68,8 +68,10 @@ global_route -start_incremental
 
 # Swap the drivers of slew misses to a faster threshold voltage first
 # A swap keeps the cell's layout and so its wires, where a buffer or a larger cell needs new routes.
+# The limit is the kit's 320 ps, tightened by the stage's margin while the drivers are swapped.
 set db [ord::get_db]
 set swapped 0
+set_max_transition [expr { 320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100 }] [current_design]
 for { set round 0 } { $round < 2 } { incr round } {
   set drivers {}
   with_output_to_variable report { report_check_types -max_slew -violators }
@@ -97,6 +99,7 @@ for { set round 0 } { $round < 2 } { incr round } {
     }
   }
 }
+set_max_transition 320 [current_design]
 puts "eco: $swapped drivers of slew misses swapped to a faster threshold voltage"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
