@@ -55,19 +55,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance, setup and hold with the routed wires
-remove_fillers
-set cells_before [llength [$block getInsts]]
-set shapes_before [net_shapes $block]
-if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
-  source $::env(FASTROUTE_TCL)
-} else {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route -start_incremental
-
 # Swap the drivers of slew misses to a faster threshold voltage first
-# A swap keeps the cell's layout and so its wires, where a buffer or a larger cell needs new routes.
+# A swap keeps the cell's layout and so its wires, where a buffer or a larger cell needs new routes. It comes
+# before the incremental global route, which removes the wires of every net on a cell that changes.
 # The limit is the kit's 320 ps, tightened by the stage's margin while the drivers are swapped.
 set db [ord::get_db]
 set swapped 0
@@ -101,6 +91,17 @@ for { set round 0 } { $round < 2 } { incr round } {
 }
 set_max_transition 320 [current_design]
 puts "eco: $swapped drivers of slew misses swapped to a faster threshold voltage"
+
+# Repair slew, capacitance, setup and hold with the routed wires
+remove_fillers
+set cells_before [llength [$block getInsts]]
+set shapes_before [net_shapes $block]
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -138,6 +139,16 @@ puts "eco: $added cells added, $changed nets changed"
 # Keep the routed wires when no net changed
 # Threshold-voltage swaps alone then go to the final report on the routed database as it stands.
 if { $added == 0 && $changed == 0 } {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL" } {
+      lappend unrouted [$net getName]
+    }
+  }
+  if { [llength $unrouted] > 0 } {
+    error "eco: [llength $unrouted] nets lost their wires, such as [lrange $unrouted 0 4]"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
