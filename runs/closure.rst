@@ -9,7 +9,13 @@ of runs 8 and 9. Both are ``make signoff`` on a clean clone. Run 8
 with commits that touch only ``flow/eco.tcl``, the specification and
 ``.ci/run``) closed the slew class and found two faults of the new
 steps, described below. Run 9 (``NUM_CORES=8``, 2d58c0a) has their fixes.
-The RTL is that of the freeze (ad80c20) in both.
+Its repair stage was stopped three times on its routed database, and the
+clone was moved forward each time, to af5ecec in the end. The commits in
+between change only the repair stage (``flow/eco.tcl``,
+``flow/eco_route.tcl`` and its margins in ``flow/config.mk``), the
+hold-class script and documents, so every stage before the repair ran
+once, from the clean clone. The RTL is that of the freeze (ad80c20) in
+both runs.
 
 Slew
 ----
@@ -93,13 +99,19 @@ Run 9's routed database read two slew misses in the stage, 5.4 and 4.9 ps
 over at ``u_read_port/place12550/A`` and ``u_read_port/_08306_/B``, and the
 repair buffered three nets. Routing only those nets, with every other wire
 kept, read 986,275 markers in the router's first pass in a session of its
-own too, so that run was stopped. The stage now first swaps the driver of
-each slew miss to a faster threshold voltage, which keeps the cell's
-layout and its wires, and routes again only when a net's pins change. Its
-margins stop at what sign-off needs (5 ps of hold, 10 ps of setup, 5% of
-slew and capacitance), so that a block that meets sign-off's limits is
-left as routed. A repair that must add or resize cells after routing
-therefore stays open: it cannot yet be routed cleanly with this router.
+own too, so that attempt was stopped. The stage now first swaps the driver
+of each pin within its slew margin of the limit to a faster threshold
+voltage, which keeps the cell's layout and its wires, and routes again
+only when a net's pins change. The first swaps ran inside the incremental
+global route, which removed the wires of the 10 nets on the three swapped
+cells (sign-off's ``parasitics`` check read them without parasitics), so
+the swaps now come before it, and the stage stops if a kept net has no
+wire. With three drivers swapped, run 9's repair changed no net's pins and
+its routed wires stand. Its margins stop at what sign-off needs (5 ps of
+hold, 10 ps of setup, 5% of slew and capacitance), so that a block that
+meets sign-off's limits is left as routed. A repair that must add or
+resize cells after routing stays open: with this router it cannot yet be
+routed cleanly.
 
 Margins and correlation
 -----------------------
