@@ -58,8 +58,8 @@ ECO_LOG := $(BUILD)/logs/asap7/gavle_lmcs/base/5_4_eco.log
 eco: route
 	if [ ! -f $(RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
 		$(ORFS) vars > /dev/null && \
-		bash -c "cd $(FLOW_HOME) && . $(CURDIR)/$(OBJECTS)/vars.sh && $(OPENROAD) $(CURDIR)/flow/eco.tcl && \
-			$(OPENROAD) $(CURDIR)/flow/eco_route.tcl" \
+		bash -c "cd $(FLOW_HOME) && . $(CURDIR)/$(OBJECTS)/vars.sh && $(OPENROAD) $(CURDIR)/flow/eco_extract.tcl && \
+			$(OPENROAD) $(CURDIR)/flow/eco.tcl && $(OPENROAD) $(CURDIR)/flow/eco_route.tcl" \
 			> $(ECO_LOG) 2>&1 || { tail -n 30 $(ECO_LOG); rm -f $(RESULTS)/6_1_fill.odb; exit 1; }; \
 		grep '^eco:' $(ECO_LOG); \
 	fi

@@ -12,14 +12,10 @@ set ::input_hold_margin 0
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
+# Read the routed wires' parasitics from flow/eco_extract.tcl
 # Every corner reads the same extraction, as sign-off does.
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
 
 # Report the misses before repair

@@ -1,9 +1,7 @@
 # Detailed routing after the repair on the routed database
 
-# Route the changed nets in a session of its own
-# With every wire removed, the block routed again here, or in the repair's session, came out without the
-# router's patch shapes and wire extensions (117,062 and 8,547 after the first routing, 0 and 43 here), and
-# sign-off's deck read 24,091 V1 enclosure markers. The router keeps the wires of the nets that did not change.
+# Route the changed nets
+# The router keeps the wires of the nets that did not change.
 if { ![file exists $::env(RESULTS_DIR)/5_4_eco_grt.odb] } {
   puts "eco: nothing to route"
   exit
@@ -29,8 +27,10 @@ if { [detailed_route_num_drvs] > 0 } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Report the misses after repair, with the new wires extracted
+# Extraction rewrites the wires in memory, so it comes after the database is written.
 proc report_state { label } {
   puts "eco: $label"
   report_worst_slack -max -digits 4
@@ -38,12 +38,10 @@ proc report_state { label } {
   report_check_types -max_slew -max_capacitance -violators
   puts "eco: $label slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
 }
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+write_spef $::env(RESULTS_DIR)/5_4_eco_repaired.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_repaired.spef
 }
 report_state "after repair"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
