@@ -56,14 +56,17 @@ Three fixes followed:
 The stage was tried on run 7's routed database first (the ``eco-7`` rows
 of ``runs.rst``). Incremental detailed routing with the kept wires read
 2,534,160 markers after its first pass, shorts and rect-only shapes on M2
-to M7, and was stopped. The stage therefore removes every signal wire
-after the incremental global route and routes the block again in detail
-from the global routes, which change only for the nets that the repair
-touched. That took 35 minutes with 5 threads and ended with no
-violation. The first full trial repaired long wires with HB1xp67 delay
-cells, because the session had not read the flow's list of unused cells,
-and read -61 ps of setup afterwards. The stage now sets that list and the
-placement padding as the flow's own stages do.
+to M7, and was stopped. Run 8 therefore removed every signal wire after
+the incremental global route and routed the block again in detail from
+the global routes, which took 35 minutes with 5 threads on run 7's
+database and ended with no violation in the router's own check. The first
+such trial repaired long wires with HB1xp67 delay cells, because the
+session had not read the flow's list of unused cells, and read -61 ps of
+setup afterwards. The stage now sets that list and the placement padding
+as the flow's own stages do. A later trial on run 7's database, where the
+fanout limit made the stage add 880 cells, read -84.6 ps of setup after
+routing: the repair times its new nets without wires, so the stage serves
+small repairs.
 
 Run 8 passed ``electrical`` at every corner and mode::
 
@@ -86,32 +89,40 @@ on two faults of the new steps:
   (``g_pipe[2].u_pipe/luma[0].lane/_2434_ A``) and stopped.
 - ``drc``, ``lvs`` and ``routing``: 24,091 V1 enclosure markers (V1.M2.EN.2)
   spread over every window, 20,180 M2 minimum-area markers and 12 wires
-  missing from the GDS. The block that the repair stage routed again had
-  none of the router's patch shapes and almost no wire extensions, where
-  the first detailed route of the same run had 117,062 and 8,547. The
-  stage had routed in the session of the repair, after extraction and
-  the incremental global route. Routed again in a session of its own
-  that read the repaired database, as the flow's routing stage does, the
-  same block came out the same way (0 patch shapes, 43 extensions), so the
-  session was not the cause, and the cause was not found.
+  missing from the GDS. The final database had none of the router's patch
+  shapes and almost no wire extensions, where the first detailed route of
+  the same run had 117,062 and 8,547.
+
+The cause of the second fault took three more trials to find, in run 9.
+The stage was first changed to route in a session of its own, then to
+remove only the changed nets' wires, then to keep the routed wires
+whenever the repair changes no net's pins. Run 9's repair changed none,
+and its final database still had no patch shape (24,022 V1 enclosure
+markers). The one step that every trial shared was extraction:
+``extract_parasitics`` rewrites the wires in memory without the router's
+patch shapes and wire extensions, and the stage wrote its database after
+it in the same session. The flow's own final report writes its database
+before it extracts. The same fault explains the routing trials: each
+routed a database written after extraction, so the kept wires had lost
+their patches, and the router read them as 2,534,160 and 986,275 markers.
+Extraction now runs in a session of its own (``flow/eco_extract.tcl``)
+that writes only the parasitics, and the stage's report after a repair
+extracts after the database is written.
 
 Run 9's routed database read two slew misses in the stage, 5.4 and 4.9 ps
-over at ``u_read_port/place12550/A`` and ``u_read_port/_08306_/B``, and the
-repair buffered three nets. Routing only those nets, with every other wire
-kept, read 986,275 markers in the router's first pass in a session of its
-own too, so that attempt was stopped. The stage now first swaps the driver
-of each pin within its slew margin of the limit to a faster threshold
-voltage, which keeps the cell's layout and its wires, and routes again
-only when a net's pins change. The first swaps ran inside the incremental
-global route, which removed the wires of the 10 nets on the three swapped
-cells (sign-off's ``parasitics`` check read them without parasitics), so
-the swaps now come before it, and the stage stops if a kept net has no
-wire. With three drivers swapped, run 9's repair changed no net's pins and
-its routed wires stand. Its margins stop at what sign-off needs (5 ps of
-hold, 10 ps of setup, 5% of slew and capacitance), so that a block that
-meets sign-off's limits is left as routed. A repair that must add or
-resize cells after routing stays open: with this router it cannot yet be
-routed cleanly.
+over at ``u_read_port/place12550/A`` and ``u_read_port/_08306_/B``. The
+stage now first swaps the driver of each pin within its slew margin of the
+limit to a faster threshold voltage, which keeps the cell's layout and its
+wires, and routes again only the nets whose pins changed. The first swaps
+ran inside the incremental global route, which removed the wires of the
+10 nets on the three swapped cells (sign-off's ``parasitics`` check read
+them without parasitics), so the swaps now come before it, and the stage
+stops if a kept net has no wire. With three drivers swapped, run 9's
+repair changed no net's pins. The stage's margins stop at what sign-off
+needs (5 ps of hold, 10 ps of setup, 5% of slew and capacitance), so that
+a block that meets sign-off's limits is left as routed. Routing a repair
+that adds or resizes cells was not tried again after the extraction fault
+was found.
 
 Margins and correlation
 -----------------------
