@@ -1099,11 +1099,14 @@ output wire of more than 40 um.
 After detailed routing, a repair stage extracts the routed wires and
 repairs slew, capacitance, setup and hold at both corners with the
 margins of the routed database (``flow/eco.tcl``). The port budgets are
-read again there from the built tree. A threshold-voltage swap keeps the
-cell's layout, so when the repair changes no net's pins the routed wires
-stand. Otherwise it places only the new and resized cells and routes the
-block again (``flow/eco_route.tcl``). Detailed routing in place of the
-kept wires read them as millions of markers in this version of the
-router, and a block routed a second time came out without the router's
-patch shapes, which sign-off's deck then flags, so the margins of the
-routed database are kept to what sign-off needs.
+read again there from the built tree. Extraction runs in a session of its
+own (``flow/eco_extract.tcl``), because it rewrites the wires in memory
+without the router's patch shapes, and a database written after it fails
+sign-off's deck. The stage first swaps the driver of each pin within its
+slew margin of the limit to a faster threshold voltage, which keeps the
+cell's layout and its wires. When the repair then changes no net's pins,
+the routed wires stand. Otherwise it places only the new and resized
+cells, removes the wires of the changed nets and routes them
+(``flow/eco_route.tcl``). The repair times its new nets without wires, so
+the margins of the routed database are kept to what sign-off needs and
+the stage serves small repairs.
