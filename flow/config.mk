@@ -28,8 +28,8 @@ export SETUP_SLACK_MARGIN = 15
 
 # Repair margins on the routed database
 # The flow's extraction read the 20 worst hold endpoints of run 7 within 3.5 ps of sign-off and run 8's worst
-# equal to it, setup at most 9.2 ps optimistic, and slew within 1%. Routing again after a repair loses the
-# router's patch shapes (see flow/eco_route.tcl), so the margins stop at what sign-off needs.
+# equal to it, setup at most 9.2 ps optimistic, and slew within 1%. The repair there times its new nets
+# without wires, so the margins stop at what sign-off needs.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN = 5
