@@ -10,11 +10,9 @@ the north, and software reads its status over AHB-Lite. These notes give
 what you need to place, connect, time and power the block in the SoC. The
 ports, formats and registers are given in the interface specification.
 
-Every figure below names the run that made it. Run 7 is the latest
-routed run. Its sign-off ends in SIGNOFF FAIL on one check (slew at 47
-pins at SS), so the block is not signed off, and its views serve
-integration trials only. Take the views that you tape out from a run of
-``make signoff`` that ends in SIGNOFF PASS.
+Every figure below names the run that made it. Run 9 is release 1.0: its
+``make signoff`` ends in SIGNOFF PASS, and the views that it built are
+the ones to integrate.
 
 Block and pins
 --------------
@@ -80,19 +78,19 @@ Clocks and port budgets
      - Mean register arrival, SS and FF
    * - ``clk``
      - 1.0 GHz in functional mode, 100 MHz in scan shift
-     - 377 to 456 ps
-     - 222 to 285 ps
-     - 437 and 263 ps
+     - 373 to 486 ps
+     - 223 to 312 ps
+     - 447 and 268 ps
    * - ``hclk``
      - 400 MHz in functional mode, 100 MHz in scan shift, with no
        phase relation to ``clk``
-     - 156 to 180 ps
-     - 88 to 101 ps
-     - 219 and 114 ps
+     - 157 to 181 ps
+     - 89 to 101 ps
+     - 220 and 114 ps
 
 The insertion delays are the rising-edge clock tree paths of the timing
-models of run 7, from an ideal edge at the pin. The mean register
-arrival is sign-off's for run 7, which drives the clock pin through
+models of run 9, from an ideal edge at the pin. The mean register
+arrival is sign-off's for run 9, which drives the clock pin through
 ``BUFx2_ASAP7_75t_R`` as the SDC does, so it includes that buffer.
 Balance the SoC's tree to these insertion delays. The spread between
 minimum and maximum is the skew inside the block, which the timing
@@ -245,12 +243,12 @@ confirm this pad size.
      - 4.67%
      - 4.63%
 
-Both drops are sign-off's for run 7, the second from ``make ir-bumps``.
+Both drops are sign-off's for run 9, the second from ``make ir-bumps``.
 Without the pad, one point per bump breaks the 3% limit, so the pad is
 needed. The limit is the block's share. If the SoC's grid adds its own
 drop, the two share the SoC's limit.
 
-The block draws 107.1 mW in run 7, from sign-off's power analysis with
+The block draws 107.2 mW in run 9, from sign-off's power analysis with
 the switching activity of the testbench's sustained workload, in which
 every pipe takes 2 luma and 1 chroma samples per cycle. Of that, the 20
 SRAM macros take 83.6 mW.
@@ -263,7 +261,7 @@ inverted output, so a chain inverts where it has an odd number of
 inverting stages. Drive ``test_mode`` high during scan test, which enables
 every clock gate and bypasses the reset synchronizer so that ``rst_n``
 acts directly. The SRAMs are not on the chains. The chain lengths below
-are from the scan shift simulation of run 7's routed netlist, which
+are from the scan shift simulation of run 9's routed netlist, which
 shifted every bit through each chain.
 
 .. list-table::
@@ -352,16 +350,16 @@ The views are checked as follows.
        corner, and fails on a setup, hold or latest-arrival difference
        over 5 ps.
 
-In run 7 every check passed. The largest differences between model and
-routed block were 0.00 ps in setup and hold and 1.30 ps (SS) and 1.35 ps
-(FF) in the latest clock-to-output arrival.
+In run 9 every check passed. The largest differences between model and
+routed block were 0.01 ps (SS) and 0.00 ps (FF) in setup and hold, and
+1.38 ps (SS) and 1.43 ps (FF) in the latest clock-to-output arrival.
 
 What was not checked
 --------------------
 
 - The timing models hold one clock-to-output arc per output, its latest
   arrival. Over the 617 outputs with a clocked path, the earliest arrival
-  lies up to 95.9 ps (SS) and 42.8 ps (FF) before it in run 7, at
+  lies up to 90.2 ps (SS) and 40.1 ps (FF) before it in run 9, at
   ``alf_valid[0]``, so hold on paths that leave the block is up to that
   much optimistic at the top. Time those paths flat with the netlist and
   SPEF, or keep that margin.
@@ -378,4 +376,3 @@ What was not checked
   with their position along the edge. The GDS was checked for layers
   only. DRC and LVS of the block are sign-off's, in the run that made
   the views.
-- The views of run 7 come from a run that does not sign off.

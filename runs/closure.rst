@@ -190,40 +190,69 @@ corrected count is 8,426, 501 of them ahead of SRAM inputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 34 11 11 11 11 11 11
 
-   * - Class (run 7, fast corner)
-     - Chains
-     - Buffers
-     - On chains that keep 0 ps without them
+   * - Class, fast corner
+     - Chains, run 7
+     - Buffers, run 7
+     - Keep 0 ps without, run 7
+     - Chains, run 9
+     - Buffers, run 9
+     - Keep 0 ps without, run 9
    * - Register to register in function (D, SE, clock-gate enable)
      - 2,698
      - 3,271
      - 3,208
+     - 3,003
+     - 3,503
+     - 3,313
    * - Scan shift, QN or scan input to SI
      - 2,361
      - 2,808
      - 2,663
+     - 298
+     - 369
+     - 282
    * - Clocked inputs under the input hold margin
      - 566
      - 1,744
      - 51
+     - 638
+     - 2,052
+     - 124
    * - SRAM inputs
      - 302
      - 501
      - 322
+     - 267
+     - 369
+     - 278
    * - Other clocked inputs (AHB, scan enable)
      - 64
      - 98
      - 56
+     - 72
+     - 111
+     - 74
    * - Crossings (synchronizer first stages)
      - 2
      - 4
+     - 2
+     - 2
+     - 6
      - 2
    * - Total
      - 5,993
      - 8,426
      - 6,302
+     - 4,280
+     - 6,410
+     - 4,073
+
+"Keep 0 ps without" counts the buffers on chains whose worst path keeps
+0 ps or more at the fast corner with the chain's own delay taken off, an
+estimate that leaves out the change of load and slew. Run 7's input margin
+was 25 ps and run 9's 15 ps.
 
 The largest class was scan shift. Of the 2,343 links from a QN to the
 next SI that carried buffers, 2,336 joined flip-flops on different leaves
@@ -231,8 +260,17 @@ of the clock tree, where the fast corner saw a median of 7.3 ps and up to
 52.4 ps of skew. On one leaf it saw -0.5 to 1.9 ps, and a link on one leaf
 kept 14.0 to 35.1 ps of hold slack with no buffer. ``flow/scan_restitch.tcl``
 now puts each chain in a new order after the tree, so that the flip-flops
-of one leaf follow each other. In run 8 it raised the links within a leaf
-from 8,901 to 12,764 of 13,871.
+of one leaf follow each other. In runs 8 and 9 it raised the links within
+a leaf from 8,901 to 12,764 of 13,871, and the scan-shift buffers fell from
+2,808 to 369. The hold buffers fell from 8,426 to 6,410 in all.
+
+The largest class is now register to register in function, and 3,313 of
+its 3,503 buffers sit on chains that would keep 0 ps without them. They
+are there for the 20 ps hold margin before routing, which the global-route
+estimate needs (it read endpoints near the target up to 18.8 ps better
+than sign-off). Repairing hold only on the routed database, with its small
+gap, would remove most of them, but the repair stage cannot yet route a
+repair that adds cells (see Slew), so this class was left as it is.
 
 Size
 ----
@@ -243,13 +281,16 @@ unit: 3 x 16,266 cells a pipe + 15,490 shared + 5,725 added at placement,
 ``make size-check`` holds the placed count to it and prints the
 requirements' figure of about 50,000 beside it. It failed as it should on
 a copy of run 7's placement without one luma lane (66,180 cells, -5.5%).
+Run 9 placed 70,521 cells (+0.7%), 509 more than run 7, which the fanout
+buffers account for, and 78,864 routed, so the check passed and the
+``placed_cells`` row left the pending list.
 
 Four-state check
 ----------------
 
 It failed to compile in run 7 on the two-dimensional packed arrays of
 57a9bd0. The frozen RTL indexes flat vectors, and the check passed in CI
-and in run 8's ``make signoff``.
+and in the ``make signoff`` of runs 8 and 9.
 
 Bench
 -----
@@ -270,5 +311,99 @@ mutants 29 of 30 and 20 of 20. Survivor 0 stays, as before.
 Watched figures
 ---------------
 
+Every item of run 7's report with little margin to its bar was read
+again in run 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Bar
+     - Run 7
+     - Run 9
+   * - Setup at SS (func)
+     - 0
+     - +0.9 ps
+     - +25.5 ps
+   * - Hold, worst corner
+     - 0
+     - +1.6 ps at FF
+     - +10.9 ps at SS
+   * - Port registers against the mean, SS
+     - 50 ps
+     - 30.5 ps
+     - 40.9 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 25.6 ps
+     - 38.2 ps
+   * - Worst slew at SS
+     - 320 ps
+     - 351 ps
+     - 290 ps
+   * - Worst load at SS
+     - 23.04 fF
+     - 20.01 fF
+     - 19.29 fF
+   * - Static IR drop, 10 um pads
+     - 3%
+     - 2.56% and 2.56%
+     - 2.56% and 2.56%
+   * - Static IR drop, one point per bump
+     - reported
+     - 4.67% and 4.63%
+     - 4.67% and 4.63%
+   * - M6 straps
+     - 15%
+     - 14.7%
+     - 14.7%
+   * - M7 straps
+     - 20%
+     - 18.7%
+     - 18.7%
+   * - Die area
+     - 50,600 um2
+     - 50,581 um2
+     - 50,581 um2
+
+Two items moved. The port registers' spread from the mean clock arrival
+grew by 10.4 ps, and the clock-pin slew by 12.6 ps. The latest register
+is ``g_pipe[2].u_pipe/luma[0].lane/recon_luma_s0[0]``, 40.9 ps after the
+mean, where run 7's was ``g_pipe[2].u_pipe/chroma.dbk_chroma_res[14]``,
+30.5 ps after it. Both runs of the new flow have the same tree (runs 8 and
+9 read 309 ps of setup skew in the flow's report after the tree, run 7
+272 ps), so the change came with the placement under the fanout limit.
+Its cause in the tree was not traced. The strap shares and the drops did
+not move, since the grid did not change.
+
+Release
+-------
+
+``signoff run signoff/gavle_lmcs.toml --release`` on run 9 ended::
+
+   PASS  sdc          23 of 23 items passed, 1077 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gavle_lmcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
+
+- The repair stage has not routed a repair that adds or resizes cells
+  since the extraction fault was found. Run 9's repair swapped three
+  drivers' threshold voltage and changed no net's pins.
+- The cause of the 4% capacitance difference between the flow's
+  extraction and sign-off's, and of the 0.9 ps two-corner setup shift,
+  was not traced.
+- The cause of the larger port-register spread and clock-pin slew of
+  runs 8 and 9 was not traced.
+- Shift mode, the TT corner and paths on ``hclk`` alone were not part of
+  the flow-to-sign-off comparison.
+- The hold-class estimates take no new load or slew into account when
+  they take a chain's delay off.
+- The chain order's check compares the logical source of every input pin
+  other than a scan input through buffers only, which is a structural
+  check. Sign-off's ``rtl`` and ``equiv`` checks proved the function.

@@ -263,6 +263,42 @@ without macros. A dash means that the stage did not produce the figure.
      - -
      - 24,126 (sign-off deck)
      - 11,559
+   * - run 9
+     - 2d58c0a, moved forward to eb05503 before the last run of its repair stage
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 70,521 cells
+   * - run 9
+     - same
+     - clock tree and repair (flow)
+     - +16.8
+     - 0
+     - -8.3
+     - -
+     - -
+     - -
+   * - run 9
+     - same
+     - global route and repair (flow)
+     - +15.9
+     - 0
+     - +18.4
+     - 0
+     - -
+     - -
+   * - run 9
+     - same
+     - detailed route (29 minutes), repair stage (three threshold-voltage swaps), sign-off (PASS, ``closure``)
+     - +25.5 at sign-off
+     - 0
+     - +10.9 at sign-off
+     - -
+     - 0
+     - 11,556
 
 Records
 -------
