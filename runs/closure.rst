@@ -308,6 +308,24 @@ write-1-to-clear of its register. No run failed, so the RTL did not
 change. Coverage read 99.198% of lines and 98.825% of branches, and
 mutants 29 of 30 and 20 of 20. Survivor 0 stays, as before.
 
+Sign-off of run 9
+-----------------
+
+Run 9's ``signoff run --record`` ended::
+
+   PASS  ir           2 of 2 items passed, 985 s
+   PASS  rtl          7 of 7 items passed, 1000 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gavle_lmcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check after it passed: the views with their checks, the
+drop with one point per bump (4.67% and 4.63%, reported), the floorplan
+and placement targets, the size check, the hold-buffer count and classes,
+the scan shift simulation, the GDS layers and the four-state check.
+
 Watched figures
 ---------------
 
