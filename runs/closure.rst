@@ -9,8 +9,8 @@ of runs 8 and 9. Both are ``make signoff`` on a clean clone. Run 8
 with commits that touch only ``flow/eco.tcl``, the specification and
 ``.ci/run``) closed the slew class and found two faults of the new
 steps, described below. Run 9 (``NUM_CORES=8``, 2d58c0a) has their fixes.
-Its repair stage was stopped three times on its routed database, and the
-clone was moved forward each time, to af5ecec in the end. The commits in
+Its repair stage ran six times on the same routed database, and the
+clone was moved forward before each run, to eb05503 in the end. The commits in
 between change only the repair stage (``flow/eco.tcl``,
 ``flow/eco_route.tcl`` and its margins in ``flow/config.mk``), the
 hold-class script and documents, so every stage before the repair ran
@@ -93,7 +93,7 @@ on two faults of the new steps:
   shapes and almost no wire extensions, where the first detailed route of
   the same run had 117,062 and 8,547.
 
-The cause of the second fault took three more trials to find, in run 9.
+The cause of the second fault took four more trials to find, in run 9.
 The stage was first changed to route in a session of its own, then to
 remove only the changed nets' wires, then to keep the routed wires
 whenever the repair changes no net's pins. Run 9's repair changed none,
