@@ -11,6 +11,21 @@ synth = "build/flow/results/asap7/gavle_lmcs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/gavle_lmcs/base/6_final.odb"
 gds = "build/flow/results/asap7/gavle_lmcs/base/6_final.gds"
 
+# Corners
+# Extract with the cut platform's rules. Read against this seven-layer stack, the kit's ten-layer rules make
+# OpenRCX look up its over-under tables at the wrong index, which loses about 4% of the wire capacitance.
+[[corner]]
+name = "SS"
+rcx = "build/flow/platform/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/flow/platform/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/flow/platform/asap7/rcx_patterns.rules"
+
 # Timing modes
 [[mode]]
 name = "func"
