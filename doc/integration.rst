@@ -306,7 +306,11 @@ missing, or if the parasitics are older than the database.
      - the abstract: size, site, pins, and M1 to M7 obstructed over the
        whole die except the pins
    * - ``gavle_lmcs_slow.lib``, ``gavle_lmcs_fast.lib``
-     - the functional-mode timing models at SS (0.63 V, 100 C) and FF
+     - the functional-mode timing models at SS (0.63 V, 100 C) and FF,
+       with the latest clock-to-output arrival of each output
+   * - ``gavle_lmcs_slow_min.lib``, ``gavle_lmcs_fast_min.lib``
+     - the same models with the earliest clock-to-output arrival of each
+       output, for hold
    * - ``gavle_lmcs.v``
      - the final netlist
    * - ``gavle_lmcs_slow.spef``, ``gavle_lmcs_fast.spef``
@@ -324,6 +328,74 @@ the two corners is the same, because the kit has one set of extraction
 rules. The constraints source the sign-off command's SDC helper
 (``/opt/signoff/sdc.tcl``), which places each budget at the mean clock
 arrival.
+
+Each corner has two models of the same cell. The latest model gives each
+output's latest clock-to-output arrival, for setup, and the earliest
+model gives its earliest arrival, for hold. Their setup, hold and clock
+tree arcs are the same. Read the latest model for max paths and the
+earliest one for min paths. In OpenSTA and OpenROAD, after
+``define_corners ss ff``, that is::
+
+   read_liberty -corner ss -max gavle_lmcs_slow.lib
+   read_liberty -corner ss -min gavle_lmcs_slow_min.lib
+   read_liberty -corner ff -max gavle_lmcs_fast.lib
+   read_liberty -corner ff -min gavle_lmcs_fast_min.lib
+
+A top that reads the latest model alone times hold on the paths that
+leave the block from the latest arrival. In run 9 that is up to 90.2 ps
+(SS) and 40.1 ps (FF) late, at ``alf_valid[0]`` with 10 fF, over the 617
+outputs with a clocked path. OpenSTA does not serve min paths from a
+second arc in the same model, so the earliest arrivals come in a model of
+their own.
+
+``write_timing_model`` writes only the latest arrival. The session that
+writes it then times every output's latest and earliest arrival, rising
+and falling, from the clock pin without derates, as that command does.
+It writes the earliest model as a copy of the latest one in which each
+clock-to-output delay table is moved by the difference. The output slew
+tables stay those of the latest path. OpenSTA pairs the two models arc by
+arc, and where the earliest model lacks an arc, it warns (STA-1111) and
+times that arc's min paths from the latest model.
+
+The arrivals of run 9 by group, from the clock pin with no load outside
+the block, are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outputs
+     - Earliest to latest, SS
+     - Earliest to latest, FF
+     - Widest spread of one output, SS and FF
+   * - ``rec_pic_ready``
+     - 662 to 818 ps
+     - 380 to 502 ps
+     - 48.1 and 31.9 ps
+   * - ``dbk_*``
+     - 517 to 749 ps
+     - 305 to 428 ps
+     - 44.2 and 21.8 ps
+   * - ``alf_*``
+     - 549 to 807 ps
+     - 315 to 476 ps
+     - 85.3 and 39.4 ps
+   * - ``desc_ready``
+     - 622 to 665 ps
+     - 359 to 392 ps
+     - 31.3 and 20.8 ps
+   * - ``aps_ready``
+     - 597 to 630 ps
+     - 346 to 362 ps
+     - 33.1 and 16.2 ps
+   * - ``ahb_*`` (``hclk``)
+     - 283 to 453 ps
+     - 149 to 229 ps
+     - 82.6 and 39.5 ps
+   * - ``scan_out``
+     - 267 to 777 ps
+     - 142 to 472 ps
+     - 59.5 and 33.6 ps
 
 The views are checked as follows.
 
@@ -345,29 +417,35 @@ The views are checked as follows.
    * - Timing models
      - ``scripts/check_timing_model.py`` times up to three ports of each group
        (west inputs and ``rec_pic_ready``, east outputs, the ALF stream
-       both ways, APS, descriptors, AHB on ``hclk``) from each model in a
-       wrapper and from the routed netlist with its parasitics at the same
-       corner, and fails on a setup, hold or latest-arrival difference
-       over 5 ps.
+       both ways, APS, descriptors, AHB on ``hclk``) from each corner's
+       two models in a wrapper, read with ``-max`` and ``-min``, and from
+       the routed netlist with its parasitics at the same corner. It fails
+       on a setup, hold, latest-arrival or earliest-arrival difference
+       over 5 ps, and on an arc of the latest model that the earliest one
+       lacks. It is run once more with the slow latest model in place of
+       the earliest one, and ``make views`` fails unless it fails there.
 
-In run 9 every check passed. The largest differences between model and
-routed block were 0.01 ps (SS) and 0.00 ps (FF) in setup and hold, and
-1.38 ps (SS) and 1.43 ps (FF) in the latest clock-to-output arrival.
+In run 9 every check passed. The largest differences between the models
+and the routed block were 0.01 ps (SS) and 0.00 ps (FF) in setup and
+hold, 1.38 ps (SS) and 1.43 ps (FF) in the latest clock-to-output
+arrival, and 1.40 ps (SS) and 1.39 ps (FF) in the earliest. With the
+slow latest model in place of the earliest one, the check failed on all
+16 outputs that it times, by up to 63.5 ps (``ahb_hresp``).
 
 What was not checked
 --------------------
 
-- The timing models hold one clock-to-output arc per output, its latest
-  arrival. Over the 617 outputs with a clocked path, the earliest arrival
-  lies up to 90.2 ps (SS) and 40.1 ps (FF) before it in run 9, at
-  ``alf_valid[0]``, so hold on paths that leave the block is up to that
-  much optimistic at the top. Time those paths flat with the netlist and
-  SPEF, or keep that margin.
+- The earliest model moves each clock-to-output table by one difference,
+  taken at the block's own load, and keeps the latest path's output slew.
+  At other loads, and in the slew that it hands the next stage, it
+  follows the latest path's input slew at the output driver.
 - The model's input arcs are single values, taken with an ideal edge at
   the pin, so they do not follow a slow driver's slew.
 - Only the functional mode has a timing model. Time scan shift flat.
 - The timing check compares 31 ports at each corner, up to three of each
-  group, not every port.
+  group, not every port. Only the check that the earliest model has every
+  arc of the latest one covers every output. The damaged copy was timed
+  at SS only.
 - The abstract carries no antenna data.
 - The SRAM macros have typical-only timing and power views. Every
   figure that rests on them, the power, the drop and timing through the

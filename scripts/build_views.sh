@@ -95,7 +95,15 @@ done
   grep -v -e '^set_driving_cell ' -e '^set_load ' constraints/gavle_lmcs_func.sdc
 } > "$sdc"
 
-# Write each corner's model in a session with that corner alone, then time its ports against the routed block
+# Time a corner's models against the routed block
+check_model() {
+  VIEWS_LIBS="$libs" VIEWS_LEFS="$lefs" VIEWS_NETLIST="$handoff/gavle_lmcs.v" VIEWS_SPEF="$spef" \
+    python3 scripts/check_timing_model.py --corner "$corner" --liberty "$handoff/gavle_lmcs_$corner.lib" --min-liberty "$1" \
+    --lef "$handoff/gavle_lmcs.lef" --platform-lefs "$TECH_LEF $SC_LEF" --work "$2" --bound "$bound_ps" --threads "$threads"
+}
+
+# Write each corner's latest and earliest models in a session with that corner alone, then time their ports
+# against the routed block
 for corner in slow fast; do
   if [ "$corner" = slow ]; then
     libs="$SLOW_LIB_FILES"
@@ -106,16 +114,36 @@ for corner in slow fast; do
   fi
   step "$corner timing model"
   VIEWS_LIBS="$libs" VIEWS_LEFS="$lefs" VIEWS_NETLIST="$handoff/gavle_lmcs.v" VIEWS_SPEF="$spef" VIEWS_SDC="$sdc" \
-    VIEWS_CORNER="$corner" VIEWS_LIBERTY="$handoff/gavle_lmcs_$corner.lib" GAVLE_ROOT="$PWD" \
+    VIEWS_CORNER="$corner" VIEWS_LIBERTY="$handoff/gavle_lmcs_$corner.lib" VIEWS_MIN_LIBERTY="$handoff/gavle_lmcs_${corner}_min.lib" \
+    VIEWS_ARRIVALS="$work/arrivals_$corner.tsv" GAVLE_ROOT="$PWD" \
     openroad -exit -no_init -threads "$threads" scripts/views_timing_model.tcl > "$work/model_$corner.log" 2>&1 \
     || { tail -n 20 "$work/model_$corner.log"; fail "the $corner timing model failed"; }
   grep '^views:' "$work/model_$corner.log"
-  step "$corner model against the routed block"
-  VIEWS_LIBS="$libs" VIEWS_LEFS="$lefs" VIEWS_NETLIST="$handoff/gavle_lmcs.v" VIEWS_SPEF="$spef" \
-    python3 scripts/check_timing_model.py --corner "$corner" --liberty "$handoff/gavle_lmcs_$corner.lib" \
-    --lef "$handoff/gavle_lmcs.lef" --platform-lefs "$TECH_LEF $SC_LEF" --work "$work" --bound "$bound_ps" --threads "$threads" \
-    | tee "$work/compare_$corner.log" || status=1
+  step "$corner models against the routed block"
+  check_model "$handoff/gavle_lmcs_${corner}_min.lib" "$work" | tee "$work/compare_$corner.log" || status=1
 done
+
+# See the model check fail on a slow model without the earliest arrivals
+# The damaged copy is the latest model under the earliest model's library name, as a writer that drops the
+# earliest arrivals would leave it.
+step "slow models without the earliest arrivals"
+corner=slow
+libs="$SLOW_LIB_FILES"
+spef="$handoff/gavle_lmcs_slow.spef"
+damaged="$work/damaged_slow_min.lib"
+sed '1s/^library (\(.*\)) {$/library (\1_min) {/' "$handoff/gavle_lmcs_slow.lib" > "$damaged"
+grep -q '^library (gavle_lmcs_slow_min) {$' "$damaged" || fail "no damaged copy of the slow model"
+if check_model "$damaged" "$work/damaged" > "$work/damaged_model.log" 2>&1; then
+  step "FAIL: the model check passed the slow models without the earliest arrivals"
+  status=1
+elif grep -q 'FAIL: .* earliest: model' "$work/damaged_model.log"; then
+  step "the model check failed the slow models without the earliest arrivals, as it should:"
+  grep -e 'largest earliest' -e 'FAIL' "$work/damaged_model.log" | head -n 4
+else
+  tail -n 5 "$work/damaged_model.log"
+  step "FAIL: the model check failed the slow models without the earliest arrivals on something else"
+  status=1
+fi
 
 # List the views
 step "hand-off views in $handoff:"

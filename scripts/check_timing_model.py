@@ -9,11 +9,7 @@ import sys
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-QUANTITIES = {"setup", "hold", "latest", "earliest"}
-
-# The model holds one clock-to-output arc per port, its latest arrival, so the earliest arrival is reported
-# beside it but not held to the bound.
-BOUNDED = {"setup", "hold", "latest"}
+QUANTITIES = ("setup", "hold", "latest", "earliest")
 
 
 def log(message):
@@ -65,7 +61,8 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser(description="Time a few ports of each group from the model and from the routed block.")
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--liberty", required=True, help="the timing model")
+    parser.add_argument("--liberty", required=True, help="the latest timing model, read for max paths")
+    parser.add_argument("--min-liberty", required=True, help="the earliest timing model, read for min paths")
     parser.add_argument("--lef", required=True, help="the abstract, which places the model's cell")
     parser.add_argument("--platform-lefs", required=True, help="the technology LEF and the LEF that defines the row site")
     parser.add_argument("--work", required=True, help="folder for the wrapper, tables and logs")
@@ -92,9 +89,16 @@ def main():
     wrapper = work / "views_wrapper.v"
     write_wrapper(os.environ["VIEWS_NETLIST"], "gavle_lmcs", wrapper)
     environment = dict(os.environ, GAVLE_ROOT=str(REPOSITORY), PORTS_DESIGN="model", PORTS_LIBERTY=arguments.liberty,
+                       PORTS_MIN_LIBERTY=arguments.min_liberty,
                        PORTS_LEFS=f"{arguments.platform_lefs} {arguments.lef}", PORTS_WRAPPER=str(wrapper),
                        PORTS_LIST=str(work / f"ports_{corner}.list"), PORTS_TABLE=str(work / f"ports_model_{corner}.tsv"))
     run_session("model", environment, work / f"ports_model_{corner}.log", arguments.threads)
+
+    # Fail on an arc of the latest model that the earliest one lacks
+    # OpenSTA then warns and times that arc's min paths from the latest model.
+    unpaired = [line for line in Path(work / f"ports_model_{corner}.log").read_text().splitlines() if "STA-1111" in line]
+    if unpaired:
+        raise ValueError(f"{len(unpaired)} arcs of the latest model are not in the earliest one, first: {unpaired[0]}")
 
     # Compare the two
     routed = read_table(work / f"ports_routed_{corner}.tsv")
@@ -103,6 +107,7 @@ def main():
         raise ValueError("the routed and model tables time different ports")
     faults = []
     worst = {quantity: 0.0 for quantity in QUANTITIES}
+    compared = {quantity: 0 for quantity in QUANTITIES}
     log(f"{'group':20s} {'port':24s} {'clock':5s} {'quantity':9s} {'routed':>9s} {'model':>9s} {'diff':>8s}")
     for key in routed:
         group, port, clock, quantity = key
@@ -112,14 +117,16 @@ def main():
             log(f"{group:20s} {port:24s} {clock:5s} {quantity:9s} {'none':>9s} {'none':>9s}")
             continue
         difference = model[key] - routed[key]
-        note = "" if quantity in BOUNDED else "  (not modelled)"
-        log(f"{group:20s} {port:24s} {clock:5s} {quantity:9s} {routed[key]:9.2f} {model[key]:9.2f} {difference:8.2f}{note}")
+        log(f"{group:20s} {port:24s} {clock:5s} {quantity:9s} {routed[key]:9.2f} {model[key]:9.2f} {difference:8.2f}")
         worst[quantity] = max(worst[quantity], abs(difference))
-        if quantity in BOUNDED and abs(difference) > arguments.bound:
+        compared[quantity] += 1
+        if abs(difference) > arguments.bound:
             faults.append(f"{port} {quantity}: model {model[key]:.2f} ps, routed {routed[key]:.2f} ps")
-    for quantity in ("setup", "hold", "latest", "earliest"):
-        bound = f"bound {arguments.bound:g} ps" if quantity in BOUNDED else "not bounded"
-        log(f"{corner}: largest {quantity} difference {worst[quantity]:.2f} ps ({bound})")
+    for quantity in QUANTITIES:
+        log(f"{corner}: largest {quantity} difference {worst[quantity]:.2f} ps over {compared[quantity]} ports "
+            f"(bound {arguments.bound:g} ps)")
+        if compared[quantity] == 0:
+            faults.append(f"no port was timed for {quantity} in both designs")
     for fault in faults:
         log(f"FAIL: {fault}")
     if faults:

@@ -1,10 +1,12 @@
 # Port timing of the block or its model at one corner
 
-# Load the routed block, or its timing model in a wrapper
+# Load the routed block, or its timing models in a wrapper
+# The latest model serves max paths and the earliest model min paths, as a parent reads them.
 if { $::env(PORTS_DESIGN) eq "routed" } {
   source $::env(GAVLE_ROOT)/scripts/views_load.tcl
 } else {
-  read_liberty $::env(PORTS_LIBERTY)
+  read_liberty -max $::env(PORTS_LIBERTY)
+  read_liberty -min $::env(PORTS_MIN_LIBERTY)
   foreach lef $::env(PORTS_LEFS) {
     read_lef $lef
   }
@@ -111,7 +113,7 @@ foreach {group clock direction port} $picked {
 close $table
 
 # Find the widest spread between the latest and earliest arrival over every output
-# The model holds the latest arrival alone, so the parent sees this spread as hold margin that is not there.
+# A parent that reads the latest model alone sees this spread as hold margin that is not there.
 if { $::env(PORTS_DESIGN) eq "routed" } {
   set widest 0.0
   set widest_port ""
