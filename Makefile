@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all platform sdc synth floorplan sources place constraints cts route eco final views check scan-check gds-check size-check unit-count hold-buffers hold-classes ir-bumps picture early bench model signoff ci clean
+.PHONY: all platform sdc synth floorplan sources place constraints cts route eco final views check scan-check gds-check size-check unit-count hold-buffers hold-classes release-targets ir-bumps picture early bench model signoff ci clean
 
 all: final
 
@@ -108,10 +108,17 @@ hold-buffers:
 	CHECK_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl
 
 # Hold buffers by the class of path that they serve, at the fast corner
+# The class counts are removed first, so that a failed run leaves none for release-targets to read.
+HOLD_CLASSES := build/hold_classes.tsv
 hold-classes:
+	rm -f $(HOLD_CLASSES)
 	$(ORFS) vars
 	bash -c ". $(OBJECTS)/vars.sh && CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef \
-		$(OPENROAD) scripts/hold_classes.tcl"
+		CHECK_OUT=$(CURDIR)/$(HOLD_CLASSES) $(OPENROAD) scripts/hold_classes.tcl"
+
+# Hold buffers, routed cells and workload power against release 1.0
+release-targets:
+	python3 scripts/check_release_targets.py --classes $(HOLD_CLASSES) --report build/signoff/gavle_lmcs/report.json
 
 # Scan shift through every chain
 SCAN_DB ?= $(RESULTS)/6_final.odb
@@ -166,6 +173,7 @@ signoff: final
 	$(MAKE) --no-print-directory size-check || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory hold-classes || status=1; \
+	$(MAKE) --no-print-directory release-targets || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory gds-check || status=1; \
 	FOUR_STATE_OUT=build/four_state scripts/four_state_check.sh || status=1; \

@@ -215,8 +215,11 @@ foreach class $classes {
 }
 set input_groups [dict create]
 set input_slacks {}
-# Match the input hold margin of flow/gavle_lmcs_flow.sdc
-set input_margin 15
+# Take the input hold margin from the flow SDC
+if { ![info exists ::input_hold_margin] } {
+  utl::error FLW 984 "hold_classes: flow/gavle_lmcs_flow.sdc set no input hold margin"
+}
+set input_margin $::input_hold_margin
 set input_margin_only 0
 set mixed 0
 set links {}
@@ -435,5 +438,17 @@ if { $sum != $total } {
 }
 if { $untimed > 0 } {
   utl::error FLW 983 "hold_classes: $untimed buffered scan links have no timed path"
+}
+
+# Write the class counts for the release target check
+# The file is written only after every check above, so a failed run leaves none behind.
+if { [info exists ::env(CHECK_OUT)] } {
+  set out [open $::env(CHECK_OUT) w]
+  puts $out "class\tchains\tbuffers\tunneeded\tuntimed"
+  foreach class $classes {
+    puts $out "$class\t$chain_count($class)\t$count($class)\t$margin_only($class)\t$unconstrained($class)"
+  }
+  puts $out "total\t[llength $chains]\t$sum\t$sum_margin\t$sum_unconstrained"
+  close $out
 }
 puts "hold_classes: PASS, $sum hold buffers classified"
