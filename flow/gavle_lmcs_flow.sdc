@@ -20,11 +20,13 @@ set_false_path -from [get_ports test_mode]
 unset_path_exceptions -hold -from [get_ports rst_n]
 
 # Input hold margin
-# At global route the flow's view of hold from the clocked inputs stood up to 33.6 ps optimistic against
-# sign-off in run 7, 13.6 ps more than the repair margin covers, so repair before routing works against 15 ps
-# more. On the routed database the gap is under 6 ps, so the repair there sets the margin to 0.
+# At global route the flow's view of hold from the clocked inputs was optimistic against sign-off by 5.0 ps at
+# the median and 17.9 ps at the 90th percentile of run 9's 541 input endpoints, since the ungated tree that
+# clocks their registers grows more once routed than the estimate says. Repair before routing adds 10 ps to the
+# general margin on these inputs, and the repair on the routed database, where the gap is under 6 ps, sets it
+# to 0.
 if { ![info exists ::input_hold_margin] } {
-  set ::input_hold_margin 15
+  set ::input_hold_margin 10
 }
 set core [at_mean_arrival clk]
 set clocked_inputs [get_ports -filter "direction == input" {rec_* alf_ready desc_* aps_*}]
