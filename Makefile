@@ -53,13 +53,16 @@ route: platform sdc
 	$(ORFS) route
 
 # Repair on the routed database with extracted wires, written as the input of the final report and GDS
-# It runs again only once detailed routing has written a newer database.
+# It runs again only once detailed routing has written a newer database. Detailed routing takes up to six
+# sessions: flow/eco_route.tcl ends with status 3 when it has removed the wires of a net without pin access.
 ECO_LOG := $(BUILD)/logs/asap7/gavle_lmcs/base/5_4_eco.log
 eco: route
 	if [ ! -f $(RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
 		$(ORFS) vars > /dev/null && \
 		bash -c "cd $(FLOW_HOME) && . $(CURDIR)/$(OBJECTS)/vars.sh && $(OPENROAD) $(CURDIR)/flow/eco_extract.tcl && \
-			$(OPENROAD) $(CURDIR)/flow/eco.tcl && $(OPENROAD) $(CURDIR)/flow/eco_route.tcl" \
+			$(OPENROAD) $(CURDIR)/flow/eco.tcl && \
+			for session in 1 2 3 4 5 6; do $(OPENROAD) $(CURDIR)/flow/eco_route.tcl; status=\$$?; \
+				[ \$$status -ne 3 ] && break; done; exit \$$status" \
 			> $(ECO_LOG) 2>&1 || { tail -n 30 $(ECO_LOG); rm -f $(RESULTS)/6_1_fill.odb; exit 1; }; \
 		grep '^eco:' $(ECO_LOG); \
 	fi

@@ -154,14 +154,18 @@ if { $added == 0 && $changed == 0 } {
   exit
 }
 
-# Route the changed nets globally and remove their wires
-# Routed again in full after a repair, the block came out without the router's patch shapes (see
-# flow/eco_route.tcl), so only the wires of the changed nets go, and the router keeps every other wire.
+# Route the changed nets globally and remove every wire
+# Routed around the kept wires, the router stopped with DRT-1231 on the scan-enable pins of LMCS-table
+# flip-flops in three trials (runs 9 and 11), because it rips up kept nets near the new routes and then finds no
+# access point on their pins. The block is therefore routed again in detail from the global routes, which the
+# incremental global route kept for every net.
 global_route -end_incremental
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
+set removed_wires 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr removed_wires
   }
 }
+puts "eco: wires of $removed_wires nets removed for a new detailed route"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
