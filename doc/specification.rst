@@ -869,7 +869,7 @@ more than run 7, which the fanout buffers account for.
 
 The requirements estimate about 50,000 placed cells. That estimate was
 made for 4 pipes before any RTL existed, and it stays beside the plan as
-the customer's figure. The measured units are about twice their first
+the requirements' figure. The measured units are about twice their first
 estimate (a luma lane 3,971 cells against 2,100, a chroma lane 2,397
 against 1,400, an LMCS table 3,603 against 1,900, a fetch unit 2,952
 against 1,200, the shared units 17,209 against 13,500). The causes are
@@ -1048,8 +1048,12 @@ Timing closure
 Repair before routing works from estimated wires, and sign-off times the
 routed block with extracted wires, so each repair works against a margin
 that covers the gap measured between the two. The margins below come
-from run 7, in which every endpoint of the routed block was timed both
-ways (``scripts/timing_compare.tcl``).
+from runs 7 and 9, in which every endpoint of the routed block was timed
+both ways (``scripts/timing_compare.tcl``). Hold is repaired before
+routing only to the margin that the global-route estimate supports at
+the endpoints that repair leaves near its target, and the rest is
+repaired on the routed database, where the flow's extraction equals
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -1061,19 +1065,20 @@ ways (``scripts/timing_compare.tcl``).
    * - Setup, after the tree and at global route
      - 15 ps
      - the global-route estimate read near-critical endpoints up to
-       12.8 ps better than sign-off
+       12.8 ps better than sign-off (run 7)
    * - Hold, after the tree and at global route
-     - 20 ps
-     - the global-route estimate read endpoints near the repair's target
-       up to 18.8 ps better than sign-off
+     - 8 ps
+     - of run 9's 1,214 register endpoints that repair left between 18
+       and 25 ps, sign-off read 99% within 8.1 ps below the global-route
+       estimate (95% within 4.7 ps, 1.4 ps above it on average)
    * - Hold from clocked inputs, before routing
-     - 15 ps more
-     - the estimate read these paths up to 33.6 ps better than sign-off,
-       13.6 ps more than the hold margin covers
+     - 10 ps more
+     - the estimate read run 9's 541 input endpoints 5.0 ps better than
+       sign-off at the median and 17.9 ps at the 90th percentile
    * - Setup on the routed database
      - 10 ps
      - the flow's extraction read setup at most 9.2 ps better than
-       sign-off's
+       sign-off's (run 7)
    * - Hold on the routed database
      - 5 ps
      - the flow's extraction read the 20 worst hold endpoints of run 7
@@ -1086,6 +1091,13 @@ ways (``scripts/timing_compare.tcl``).
      - 5%
      - the flow's extraction read run 7's worst slew within 1% of
        sign-off's
+
+The flow and sign-off extract with the same rules, those that the
+platform cut leaves. Read against the seven-layer stack, the kit's
+ten-layer rules make OpenRCX look up its over-under tables at the wrong
+index, which lost 4.0% of the wire capacitance on run 9 (107.4 against
+111.7 pF), most of it on M3 and M4. Sign-off's corners therefore name
+the cut rules (``signoff/gavle_lmcs.toml``).
 
 Slew on a long net is set by its wire, and the estimate under-reads a
 routed wire the more, the wider the net spreads. The flow therefore
@@ -1106,7 +1118,22 @@ sign-off's deck. The stage first swaps the driver of each pin within its
 slew margin of the limit to a faster threshold voltage, which keeps the
 cell's layout and its wires. When the repair then changes no net's pins,
 the routed wires stand. Otherwise it places only the new and resized
-cells, removes the wires of the changed nets and routes them
-(``flow/eco_route.tcl``). The repair times its new nets without wires, so
-the margins of the routed database are kept to what sign-off needs and
-the stage serves small repairs.
+cells, removes every wire and routes the block again in detail from the
+incremental global route (``flow/eco_route.tcl``). Routed around kept
+wires, the router stopped with DRT-1231 on scan-enable pins of the LMCS
+tables' flip-flops, whose nets it had ripped up near the new routes. The
+repair times its new nets without wires, so the margins of the routed
+database are kept to what sign-off needs.
+
+The tree builder splits the clock root into a tree of the clock gates and
+a tree of the ungated registers, which hold every register that a clocked
+input feeds, and balances the two with whole delay buffers that count no
+delay below the gates. After the tree, the flow removes the register
+tree's root delay buffers while its registers stay later than the mean
+arrival by more than half of what the last removal moved them, so that
+the input-port registers arrive near the mean. It also removes the delay
+buffers ahead of each SRAM's clock gate while the SRAM's clock stays
+later than the mean by more than half of the next buffer, because an
+SRAM is no sink of the mean and its 50 ps hold time is better met with
+an early clock. The constraints are read after these steps, so the port
+budgets count from the final tree.

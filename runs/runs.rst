@@ -299,6 +299,60 @@ without macros. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 11,556
+   * - tree-1
+     - run 9's placement, c04adbd without the SRAM step, 4 threads
+     - clock tree and repair (flow), 1,877 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tree-1
+     - same
+     - global route and repair (flow), 2,476 hold buffers
+     - +14.9
+     - 0
+     - +7.3
+     - 0
+     - -
+     - 11,510
+   * - tree-1
+     - same
+     - detailed route (32 minutes, 6 threads), timed with the cut rules
+     - +35.1
+     - -
+     - -3.8 at FF
+     - -
+     - 0
+     - -
+   * - tree-3
+     - run 9's placement, c04adbd
+     - clock tree and repair (flow), 1,585 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-9
+     - run 9's routed database, margins 20 ps hold and 40 ps setup
+     - repair stage (264 hold buffers, 27 resized), kept wires, stopped twice with DRT-1231
+     - +40.9 (repair's estimate)
+     - -
+     - +20.0 (repair's estimate)
+     - -
+     - 232 when stopped
+     - -
+   * - eco-11
+     - tree-1's routed database, 5b9ac4b
+     - repair stage (60 cells), kept wires stopped with DRT-1231, then every wire removed and routed again (36 minutes, 8 threads)
+     - +31.7 (flow)
+     - -
+     - +3.8 (flow)
+     - -
+     - 0
+     - -
 
 Records
 -------

@@ -109,18 +109,19 @@ and Debian's `rumur` for `make model` (the model script installs it where it is 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: bench with coverage and mutants, four-state check, platform cut, flow through placement, feed points, target check and their failures on damaged copies, early sign-off |
+| `.ci/run` | the test command: bench with coverage and mutants, four-state check, release target check on crafted inputs, platform cut, flow through placement, feed points, target check and their failures on damaged copies, early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models of the version protocol |
 | `make place` | platform cut, synthesis, floorplan, grid, scan, placement and the constraint check of both modes |
 | `make check` | the floorplan and scan target check |
 | `make scan-check`, `make gds-check` | scan shift simulation of the final netlist, and the search for shapes above M7 |
 | `make final` | the whole flow to GDS, with the repair stage on the routed database (`make eco`) between detailed routing and the final report |
-| `make signoff` | `make final`, `signoff run signoff/gavle_lmcs.toml --record`, the hand-off views, the IR run with one point per bump, and the project's checks: floorplan and placement targets, placed cells and pipe count, hold buffers and their classes, scan shift, GDS layers, four-state |
+| `make signoff` | `make final`, `signoff run signoff/gavle_lmcs.toml --record`, the hand-off views, the IR run with one point per bump, and the project's checks: floorplan and placement targets, placed cells and pipe count, hold buffers and their classes, the release targets, scan shift, GDS layers, four-state |
 | `make size-check`, `make unit-count` | the placed-cell and pipe-count target, and the cell counts by unit |
 | `make hold-buffers`, `make hold-classes` | the hold-buffer count, and the buffers by the class of path that they serve |
+| `make release-targets` | hold buffers, routed cells and workload power against release 1.0 |
 | `make ir-bumps` | the drop with one feed point per bump |
-| `make views`, `make picture` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (GDS layers, the abstract and its damaged copies, the timing models against the routed block), and the README's picture |
+| `make views`, `make picture` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (GDS layers, the abstract and its damaged copies, the latest and earliest timing models against the routed block), and the README's picture |
 | `python3 model/test_model.py` | the reference model's self-test |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
 
