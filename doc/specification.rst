@@ -13,8 +13,8 @@ The block has one frame pipe for each picture in flight. The parameter
 ``NUM_PIPES`` sets the number of pipes, from 3 to 5, and is 3 in this
 design. Three pipes, the fewest that the block accepts, come nearest the
 requirements' estimate of about 50,000 placed cells. The plan is 70,000
-cells at the start of placement and about 80,000 routed, derived unit by
-unit in the section Size below. Each pipe sustains 2 luma and 1 chroma
+cells at the start of placement, derived unit by unit in the section Size
+below, and run 11 routed 74,666. Each pipe sustains 2 luma and 1 chroma
 samples per cycle, so the throughput scales with the pipe count. Each identifier keeps
 ``NUM_PIPES + 1`` versions of its parameters, so that every pipe can hold
 one version while the parser writes a new one. In this document P stands
@@ -847,8 +847,11 @@ of the netlist (4,537 buffers, 23 tie cells, 6 flip-flops and 13 gates)
 and add their own, 1,047 port buffers, 3,927 repair buffers and 751 tie
 cells, one for each load of a constant. The flow adds 10,189 more
 after placement (8,426 hold buffers, 1,710 clock tree cells and 53 repair
-buffers), so the plan for the routed block is about 80,000 cells (80,201
-in run 7). Scan insertion swaps each of the 13,887 flip-flops for a scan
+buffers), so the plan for the routed block was about 80,000 cells (80,201
+in run 7). Since hold is repaired before routing only to the margin that
+the global-route estimate supports, and the input-port registers sit near
+the mean arrival, the flow adds 4,145 cells after placement in run 11
+(2,207 hold buffers), and the routed block has 74,666 cells. Scan insertion swaps each of the 13,887 flip-flops for a scan
 flip-flop one for one and adds no cell.
 
 ``make size-check`` holds the placed count to 70,000 within 1,000 cells

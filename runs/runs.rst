@@ -353,6 +353,42 @@ without macros. A dash means that the stage did not produce the figure.
      - -
      - 0
      - -
+   * - run 11
+     - 5b9ac4b, clean clone, release 1.1
+     - placement (equal to run 9's)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 70,521 cells
+   * - run 11
+     - same
+     - clock tree and repair (flow), 1,585 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run 11
+     - same
+     - global route and repair (flow), 2,162 hold buffers
+     - +15.4
+     - 0
+     - +7.6
+     - 0
+     - -
+     - 11,488
+   * - run 11
+     - same
+     - detailed route, repair stage (45 cells, routed again), sign-off (PASS, ``hold_recovery``); routed-cell target missed by 5
+     - +29.8 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - -
+     - 0
+     - 11,249
 
 Records
 -------
@@ -368,3 +404,4 @@ Records
    second_pass
    handoff_views
    closure
+   hold_recovery

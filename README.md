@@ -8,88 +8,95 @@ binds each picture to the versions current at its start, and streams each CTB's 
 block is `gavle_lmcs`, built for ASAP7 with the metal stack cut to M7, at 1.0 GHz (SS, 0.63 V, 100 C), with three
 pipes (`NUM_PIPES = 3`).
 
-![Routed block of run 9: macros in three rows with pipe bands between them, M7 straps clustered under the bumps](runs/layout.png)
+![Routed block of run 11: macros in three rows with pipe bands between them, M7 straps clustered under the bumps](runs/layout.png)
 
-The picture is the routed block of run 9, drawn by the flow and reduced by `make picture`. Run 9's `signoff run` ends
-**SIGNOFF PASS** (28 checks passed, 6 not applicable), and every check of the project's own after it passes, so the
-block is signed off at the customer's targets. Release 1.0 is that run (`runs/closure.rst`).
+The picture is the routed block of run 11, drawn by the flow and reduced by `make picture`. Release 1.1 is run 11,
+`make signoff` on a clean clone of 5b9ac4b. Its `signoff run` ends **SIGNOFF PASS** (27 checks passed, 7 not
+applicable), and every project check after it passes but one of this release's own targets: the routed cells other
+than hold buffers are 5 over release 1.0's (see Status). The block is therefore not signed off at every target of
+the specification, and that row stands in `signoff/pending`. Release 1.0 (run 9, commit eb05503) still builds with
+`make signoff` at its commit.
 
 ## Targets and results
 
-Figures are from run 9, `make signoff` with `NUM_CORES=8` on a clean clone of 2d58c0a, moved forward to eb05503 before the last run of its
-repair stage on the routed database (`runs/closure.rst`). The RTL is that of the freeze (ad80c20). Timing is
-sign-off's, with extracted parasitics, at SS 0.63 V 100 C, TT and FF.
+Figures are from run 11 alone, `make signoff` with `NUM_CORES=8` on a clean clone of 5b9ac4b with `build/` empty
+(`runs/hold_recovery.rst`). The RTL is that of the freeze (ad80c20). Timing is sign-off's, with extracted parasitics,
+at SS 0.63 V 100 C, TT and FF. Where a figure changed, release 1.0's stands beside it. Sign-off now extracts with the
+rules that the platform cut leaves, as the flow does, and reads 4% more wire capacitance on the same wires than with
+the kit's rules, which release 1.0's figures rest on (specification, Timing closure).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Luma samples per cycle per pipe, lowest path | at least 2.0 | 2.0 | run 9, bench `workload` |
-| Chroma samples per cycle per pipe | at least 1.0 | 1.0 | run 9, bench `workload` |
-| Latency west to east, every lane | exactly 8 cycles, no spread | 8 to 8 | run 9, all sample runs |
-| Bench, coverage, mutants | every run, 90% of lines and branches, 85% and 70% of mutants | 12 runs (16 of 16 bench items), 99.2% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | run 9 |
-| Core clock setup, both modes | no negative slack | +25.5 ps at SS (func), +468 ps in shift | run 9 |
-| Hold, both modes and clocks | no negative slack | +10.9 ps at SS, +11.3 ps at TT, +11.7 ps at FF | run 9 |
-| Port registers against the mean clock arrival | within 50 ps | 40.9 ps at SS, 31.2 ps at TT, 33.5 ps at FF | run 9 |
-| Clock-pin slew at TT | at most 60 ps | 38.2 ps | run 9 |
-| Slew, capacitance, fanout | Liberty's limits | none over; worst slew 290 ps of 320, worst load 19.3 fF of 23.0 at SS | run 9 |
-| Outline | twice as tall as wide, die at most 50,600 um2 | 159.03 x 318.06 um, 2.000, 50,581 um2 | run 9, `make check`, sign-off `goals` |
-| Utilization at the start of placement | 48% | 48.1% | run 9, `make check` |
-| SLVT share of cells | at most 32% | 13.1% | run 9, `make check` |
-| M6 and M7 strap tracks | at most 15% and 20% | 14.7% and 18.7% | run 9, `make check` |
-| Static IR drop per rail, 10 um pads | at most 3% | 2.56% VDD, 2.56% VSS at 107.2 mW | run 9, sign-off `ir` |
-| Static IR drop, one point per bump | reported beside it | 4.67% VDD, 4.63% VSS (over 3% without the pads, as expected) | run 9, `make ir-bumps` |
-| Routing, DRC, LVS | no marker or error | none (the DRC deck ran on 103 of the die's 512 windows, as sign-off samples them) | run 9 |
-| Final netlist against the RTL | every register paired and equal | 14,681 of 14,721 registers proved, the other 40 equal in 64 random runs of 20,000 cycles; 13,899 of 13,899 proved against the synthesized netlist | run 9, sign-off `rtl` and `equiv` |
-| No shape above M7 in the GDS | none | none | run 9, `make gds-check` |
-| Scan chains | 16 chains, shift through every chain | 16 chains (15 of 921 or 922 flip-flops on clk, one of 63 on hclk), every bit through | run 9, `make scan-check` |
-| Placed cells | about 50,000 (the requirements' estimate, made for 4 pipes); plan 70,000 within 1,000 at 3 pipes | 70,521 at the start of placement (+0.7% from the plan, +41% from the estimate), 78,864 routed, taps and fill not counted; the units are about twice their first estimate and the flow adds repair, port and hold buffers (specification, Size) | run 9, `make size-check` |
-| Hold buffers | counted by class | 6,410: 3,503 register to register, 2,052 on clocked inputs, 369 on scan shift, 369 on paths into SRAM inputs | run 9, `make hold-classes` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 9 |
+| Target | Limit | Result | Release 1.0 | Run |
+|---|---|---|---|---|
+| Luma samples per cycle per pipe, lowest path | at least 2.0 | 2.0 | | bench `workload` |
+| Chroma samples per cycle per pipe | at least 1.0 | 1.0 | | bench `workload` |
+| Latency west to east, every lane | exactly 8 cycles, no spread | 8 to 8 | | all sample runs |
+| Bench, coverage, mutants | every run, 90% of lines and branches, 85% and 70% of mutants | 12 runs (16 of 16 bench items), 99.2% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | | sign-off |
+| Core clock setup, both modes | no negative slack | +29.8 ps at SS (func), +462 ps in shift | +25.5 ps, +468 ps | sign-off |
+| Hold, both modes and clocks | no negative slack | +16.0 ps at SS, +8.6 ps at TT, +3.8 ps at FF | +10.9, +11.3, +11.7 ps | sign-off |
+| Port registers against the mean clock arrival | within 50 ps | 30.9 ps at SS, 35.4 ps at TT, 37.1 ps at FF | 40.9, 31.2, 33.5 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 54.4 ps | 38.2 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty's limits | none over; worst slew 298 ps of 320, worst load 20.1 fF of 23.0 at SS | 290 ps, 19.3 fF | sign-off `electrical` |
+| Outline | twice as tall as wide, die at most 50,600 um2 | 159.03 x 318.06 um, 2.000, 50,581 um2 | | `make check`, sign-off `goals` |
+| Utilization at the start of placement | 48% | 48.1% | | `make check` |
+| SLVT share of cells | at most 32% | 13.1% | | `make check` |
+| M6 and M7 strap tracks | at most 15% and 20% | 14.7% and 18.7% | | `make check` |
+| Static IR drop per rail, 10 um pads | at most 3% | 2.55% VDD, 2.55% VSS at 107.2 mW | 2.56%, 2.56% | sign-off `ir` |
+| Static IR drop, one point per bump | reported beside it | 4.66% VDD, 4.63% VSS (over 3% without the pads, as expected) | 4.67%, 4.63% | `make ir-bumps` |
+| Routing, DRC, LVS | no marker or error | none (the DRC deck ran on 103 of the die's 512 windows, as sign-off samples them) | | sign-off |
+| Final netlist against the RTL | every register paired and equal | 14,681 of 14,721 registers proved, the other 40 equal in 64 random runs of 20,000 cycles; 13,899 of 13,899 proved against the synthesized netlist | | sign-off `rtl` and `equiv` |
+| No shape above M7 in the GDS | none | none | | `make gds-check` |
+| Scan chains | 16 chains, shift through every chain | 16 chains (15 of 921 or 922 flip-flops on clk, one of 63 on hclk), every bit through | | `make scan-check` |
+| Placed cells | about 50,000 (the requirements' estimate, made for 4 pipes); plan 70,000 within 1,000 at 3 pipes | 70,521 at the start of placement (+0.7% from the plan, +41% from the estimate), 74,666 routed, taps and fill not counted (specification, Size) | 78,864 routed | `make size-check` |
+| Hold buffers | at most 3,200 | 2,207: 688 register to register, 1,178 on clocked inputs, 218 on paths into SRAM inputs, 59 on scan shift, 64 other | 6,410: 3,503, 2,052, 369, 369, 117 | `make hold-classes`, `make release-targets` |
+| Routed cells other than hold buffers | no more than release 1.0's 72,454 | **72,459, 5 over** | 72,454 | `make release-targets` |
+| Power on the workload | not above release 1.0's | 107.15 mW | 107.22 mW | sign-off `power`, `make release-targets` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | | sign-off |
 
 ## RTL freeze
 
 The RTL is frozen at commit ad80c20. The core is 154.71 x 313.74 um (48,539 um2) inside a die of 159.03 x 318.06 um
 (50,581 um2), which the locked limits hold to at most 50,600 um2. From here on, an RTL change needs a reason from a
-report, a review or a failing test. The bench runs added since found no miss, so the RTL has not changed.
+report, a review or a failing test. The bench runs added since found no miss, so the RTL has not changed. The
+testbench is locked as of release 1.0.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run 9 at commit eb05503. `signoff run signoff/gavle_lmcs.toml --release` on it ended:
+Release 1.1 is run 11 at commit 5b9ac4b. It recovers the hold buffers of release 1.0 at their causes
+(`runs/hold_recovery.rst`): the tree builder had put the ungated registers, which hold every input-port register,
+29 ps after the mean at SS with a third delay buffer at the root of their tree; hold was repaired before routing to a
+20 ps margin that the global-route estimate did not need; and the repair stage on the routed database could not route
+the cells that it added. The flow now removes such delay buffers after the tree, repairs hold before routing to the
+99th percentile of the measured gap (8 ps), and routes the block again in detail after a repair on the routed
+database. The hand-off views now carry the earliest clock-to-output arrivals in a second Liberty view per corner.
 
-```
-PASS  sdc          23 of 23 items passed, 1077 s
-N/A   levels       no macro is a hardened block with a gds and no netlist
-PASS  goals        5 of 5 items passed, 0 s
-N/A   faults       no [[fault]] is listed for this run
-PASS  record       20 of 20 items passed, 0 s
-SIGNOFF PASS gavle_lmcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-```
+`signoff run signoff/gavle_lmcs.toml --release` on run 11 had not ended when these figures were written.
 
-`make views` built the hand-off views from run 9 into `build/handoff`, and passed its checks: the GDS (no shape above
-M7), the M7-topped LEF abstract (every pin on its planned side and layer, the die's size, obstructions on M1 to M7
-over the whole die but the pins, and a failure on each of five damaged copies), and the Liberty timing models for SS
-and FF against the routed block (largest difference 1.4 ps against a 5 ps bound). None of these views is committed.
-The integration notes (`doc/integration.rst`) give what the SoC's integrator needs.
+`make views` built the hand-off views from run 11 into `build/handoff` and passed its checks: the GDS (no shape above
+M7), the M7-topped LEF abstract (and a failure on each of five damaged copies), and the latest and earliest Liberty
+timing models for SS and FF against the routed block (largest difference 1.10 ps against a 5 ps bound, and a failure
+on the slow latest model read as the earliest one). None of these views is committed. The integration notes
+(`doc/integration.rst`) give what the SoC's integrator needs.
 
 ## Status
 
-Closed: every target above, in one `make signoff` (run 9); the specification, interface, integration notes and
-design review record (`doc/`); the reference model (`model/`); the protocol models (`make model`); the RTL; the
-self-checking testbench with coverage and mutants in CI; the repair stage on the routed database; the hand-off views
-with their checks. `runs/closure.rst` records each class of run 7's report with its cause, fix and figures.
+Closed: every target in the table but one, in one `make signoff` (run 11); the specification, interface,
+integration notes and design review record (`doc/`); the reference model (`model/`); the protocol models (`make
+model`); the RTL; the self-checking testbench with coverage and mutants in CI; the repair stage on the routed
+database, which routed 381 added cells cleanly in a trial and 45 in run 11; the hand-off views with their checks.
 
 Open and known weaknesses:
 
-- The repair stage on the routed database times its new nets without wires, so it serves small repairs. A repair
-  that adds or resizes cells has not been routed cleanly since the extraction fault was found, and in run 9 the stage
-  only swapped three drivers to a faster threshold voltage.
-- The flow's extraction reads 4% more wire capacitance than sign-off's (111.9 against 107.7 pF on run 7). The flow
-  reads the extraction rules that the platform cut leaves and sign-off reads the installed ones. The cause was not
-  traced.
-- Port registers sit 40.9 ps from the mean clock arrival at SS in run 9, against 30.5 ps in run 7 and a limit of
-  50 ps, and the clock-pin slew rose from 25.6 to 38.2 ps. Both moved in the runs with the fanout limit, and their cause
-  in the tree was not traced.
-- Hold buffers: the largest class left is register to register in function, which the 20 ps hold margin before
-  routing sets (`runs/closure.rst`).
+- Routed cells other than hold buffers: 72,459 against release 1.0's 72,454. Where hold buffers no longer split long
+  input wires, slew repair added 9 buffers (6 on long wires, 3 on heavy loads), and the tree lost 4 delay buffers. It
+  stands in `signoff/pending`, after one attempt.
+- The clock-pin slew at TT rose to 54.4 ps (limit 60) at `u_read_port/g_lmcs[3].u_bank.read_data[61]`, whose leaf net
+  was routed to 14.4 fF and 3.1 kohm against 10.7 fF and 2.4 kohm in run 9. The first detailed route gave it, not the
+  repair stage. The cause of the longer route was not traced.
+- The repair stage routes every wire again after a repair that changes cells, which takes as long as the first
+  detailed route (about 40 minutes with 8 threads). Its setup repair keeps buffering, which stopped with RSZ-0074 at a
+  40 ps setup margin in a trial on run 9's database. No trial upsized a driver; the resizes were threshold-voltage
+  swaps.
+- Hold at FF is +3.8 ps, where the routed repair margin is 5 ps; routing the block again after the repair moved it.
 - Mutant survivor 0 (a register-file guard that only a core reset shorter than the specified minimum could reach)
   rests on analysis and simulation probes, not on a proof.
 - The bench cannot see at the pins the cycle of a register access or of an error bit's set, so the write-1-to-clear
@@ -100,6 +107,8 @@ Open and known weaknesses:
   drop) is an estimate.
 - The SDC sets no slew limit on clock paths, so no own clock-slew script runs. Sign-off's `clocks` check measures
   the clock-pin slew at TT.
+- OpenRCX misreads the kit's ten-layer rules on the seven-layer stack, so sign-off names the cut rules. The fault was
+  shown with edited rules files and was not reported upstream.
 
 ## Building and testing
 
