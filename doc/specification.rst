@@ -1130,8 +1130,8 @@ database are kept to what sign-off needs.
 
 The tree builder splits the clock root into a tree of the clock gates and
 a tree of the ungated registers, which hold every register that a clocked
-input feeds, and balances the two with whole delay buffers that count no
-delay below the gates. After the tree, the flow removes the register
+input feeds, and balances the two with whole delay buffers, which left
+the ungated registers 29 ps after the mean at SS in run 9. After the tree, the flow removes the register
 tree's root delay buffers while its registers stay later than the mean
 arrival by more than half of what the last removal moved them, so that
 the input-port registers arrive near the mean. It also removes the delay

@@ -68,7 +68,7 @@ Clocked inputs and the tree
 ---------------------------
 
 The arrival of every register against the mean was read at SS and FF
-with sign-off's parasitics of run 9. The registers fall in two groups.
+with sign-off's parasitics of runs 7, 9 and 11. The registers fall in two groups.
 About 9,650 sit behind the 30 clock gates, and the other 4,171, which
 include every register that a clocked input feeds (the S0 registers of
 the lanes, the fetch queue, the descriptor registers), hang on an ungated
@@ -101,11 +101,11 @@ register tree:
 
 The tree builder splits the root into a tree of the clock gates and a
 tree of the ungated registers, and balances the two with whole delay
-buffers ahead of the register tree. It counts no delay below the gates.
-Run 7 got two such buffers and run 9 three, after the fanout limit had
-moved the placement, and the third one put the ungated registers 29 ps
-after the gated ones at SS. That is the growth of the port-register
-spread from 30.5 to 40.9 ps between the two releases. At SS the input
+buffers ahead of the register tree. Run 7 got two such buffers and run 9
+three, after the fanout limit had moved the placement, and the third one
+put the ungated registers 29 ps after the gated ones at SS. That is the
+growth of the port-register spread from 30.5 to 40.9 ps between runs 7
+and 9. At SS the input
 paths then needed up to 45 ps of delay, and hold repair, which works at
 both corners, gave them 2,052 buffers, up to nine on one path.
 
