@@ -82,7 +82,9 @@ PASS  record       20 of 20 items passed, 0 s
 SIGNOFF PASS gavle_lmcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The routed-cell row was added to `signoff/pending` after that run, from `make release-targets`.
+The routed-cell row was added to `signoff/pending` after that run, from `make release-targets`. A second `--release`
+run with that row in place also ended `SIGNOFF PASS` with 29 checks passed, because the row is one of the project's
+own and sign-off does not judge it.
 
 `make views` built the hand-off views from run 11 into `build/handoff` and passed its checks: the GDS (no shape above
 M7), the M7-topped LEF abstract (and a failure on each of five damaged copies), and the latest and earliest Liberty
