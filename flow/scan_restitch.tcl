@@ -149,10 +149,51 @@ proc logic_sources { block } {
   return $sources
 }
 
+# Manhattan distance between two locations
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+# Locate the driver of a chain's first net, the scan input port or its buffer
+proc net_source_point { net } {
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    return [[$driver getInst] getLocation]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  utl::error FLW 977 "scan_restitch: [$net getName] has neither a driver nor a port"
+}
+
+# Shorten a path through points by reversing sections while that helps, with both ends held
+proc two_opt { sequence points first last } {
+  set path [concat [list $first] [lmap index $sequence { lindex $points $index }] [list $last]]
+  set improved 1
+  while { $improved } {
+    set improved 0
+    for { set i 1 } { $i < [llength $path] - 2 } { incr i } {
+      for { set j [expr { $i + 1 }] } { $j < [llength $path] - 1 } { incr j } {
+        set before [expr { [distance [lindex $path $i-1] [lindex $path $i]] + [distance [lindex $path $j] [lindex $path $j+1]] }]
+        set after [expr { [distance [lindex $path $i-1] [lindex $path $j]] + [distance [lindex $path $i] [lindex $path $j+1]] }]
+        if { $after < $before } {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set sequence [lreplace $sequence $i-1 $j-1 {*}[lreverse [lrange $sequence $i-1 $j-1]]]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $sequence
+}
+
 set ::removed_buffers 0
 set sources_before [logic_sources $block]
 set leaf_links_before 0
 set leaf_links_after 0
+set length_before 0
+set length_after 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for { set chain 0 } { $chain < 16 } { incr chain } {
   lassign [chain_order $block $chain] start order end_pin
@@ -170,11 +211,81 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   foreach unit $units {
     dict lappend leaves [[[[lindex $unit 0] findITerm CLK] getNet] getName] $unit
   }
+
+  # Order the leaves by distance
+  # Leaves taken in the order of their first flip-flop left links of up to 287 um between them in run 11, and
+  # the tree step's slew repair put 206 buffers on such wires. A nearest-leaf walk, improved by 2-opt on the
+  # leaves' centres, shortens those links and keeps the number that stay on one leaf.
+  set start_point [net_source_point $start]
+  set end_point [[$end_pin getInst] getLocation]
+  set centres {}
+  set names [dict keys $leaves]
+  foreach leaf $names {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach unit [dict get $leaves $leaf] {
+      foreach inst $unit {
+        lassign [$inst getLocation] x y
+        set xs [expr { $xs + $x }]
+        set ys [expr { $ys + $y }]
+        incr count
+      }
+    }
+    lappend centres [list [expr { $xs / $count }] [expr { $ys / $count }]]
+  }
+  set remaining [lsearch -all $names *]
+  set sequence {}
+  set point $start_point
+  while { [llength $remaining] > 0 } {
+    set best [lindex $remaining 0]
+    foreach index $remaining {
+      if { [distance [lindex $centres $index] $point] < [distance [lindex $centres $best] $point] } {
+        set best $index
+      }
+    }
+    lappend sequence $best
+    set remaining [lsearch -all -inline -not -exact $remaining $best]
+    set point [lindex $centres $best]
+  }
+  set sequence [two_opt $sequence $centres $start_point $end_point]
+
+  # Take each leaf in chain order, or reversed where that shortens the links into and out of it
+  # The links inside a leaf stay as they were, since shorter ones there needed more hold buffers on scan inputs.
   set new_order {}
-  dict for {leaf members} $leaves {
+  set point $start_point
+  for { set position 0 } { $position < [llength $sequence] } { incr position } {
+    set members [dict get $leaves [lindex $names [lindex $sequence $position]]]
+    if { $position + 1 < [llength $sequence] } {
+      set next [lindex $centres [lindex $sequence $position+1]]
+    } else {
+      set next $end_point
+    }
+    set head [[lindex $members 0 0] getLocation]
+    set tail [[lindex $members end end] getLocation]
+    set forward [expr { [distance $point $head] + [distance $tail $next] }]
+    set reverse [expr { [distance $point $tail] + [distance $head $next] }]
+    if { $reverse < $forward } {
+      set members [lreverse $members]
+    }
     foreach unit $members {
       lappend new_order {*}$unit
     }
+    set point [[lindex $new_order end] getLocation]
+  }
+  if { [llength $new_order] != [llength $order] } {
+    utl::error FLW 976 "scan_restitch: chain $chain has [llength $new_order] flip-flops after ordering, [llength $order] before"
+  }
+
+  # Sum the link lengths
+  foreach list [list $order $new_order] counter {length_before length_after} {
+    set point $start_point
+    foreach inst $list {
+      set location [$inst getLocation]
+      set $counter [expr { [set $counter] + [distance $location $point] }]
+      set point $location
+    }
+    set $counter [expr { [set $counter] + [distance $end_point $point] }]
   }
 
   # Count the links that stay on one leaf
@@ -219,3 +330,5 @@ if { $changed > 0 } {
 puts "scan_restitch: [dict size $sources_before] functional pins keep their sources"
 puts "scan_restitch: links within one clock leaf $leaf_links_before before, $leaf_links_after after,\
   $::removed_buffers buffers left without load removed"
+set dbu [expr { double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+puts [format "scan_restitch: scan links %.0f um before, %.0f um after" [expr { $length_before / $dbu }] [expr { $length_after / $dbu }]]
