@@ -95,13 +95,66 @@ proc detach { iterm keep } {
   }
 }
 
-# Keep a synchronizer's stages together: the second stage takes the first one's output as data
-proc feeds_data { first second } {
-  set net [[$first findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] eq $second && [[$iterm getMTerm] getName] eq "D" } {
-      return 1
+# Follow a net back through buffers, inverters and clock gates to its driving pin or port
+proc driver_of { net } {
+  for { set hops 0 } { $hops < 64 && $net ne "NULL" } { incr hops } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [list port [$bterm getName]]
+      }
     }
+    set source [$net getFirstOutput]
+    if { $source eq "NULL" } {
+      return {}
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list pin $source]
+    }
+  }
+  return {}
+}
+
+# Find a synchronizer's first stage: its data comes from the reset pin or from a flip-flop of the other clock
+proc first_stage { inst } {
+  lassign [driver_of [[$inst findITerm D] getNet]] kind source
+  if { $kind eq "port" } {
+    return [expr { $source eq "rst_n" }]
+  }
+  if { $kind ne "pin" || [[[$source getInst] getMaster] getName] ne $::flop_master } {
+    return 0
+  }
+  set launch [driver_of [[[$source getInst] findITerm CLK] getNet]]
+  set capture [driver_of [[$inst findITerm CLK] getNet]]
+  return [expr { $launch ne $capture }]
+}
+
+# Keep a synchronizer's stages together: the second stage takes the first one's output as data
+# That data can pass an inverter, as in the register file's synchronizer, which run 12 split and reversed so that
+# its chain ended on the first stage and the crossing check failed.
+proc feeds_data { first second } {
+  set nets [list [[$first findITerm QN] getNet]]
+  set through_cells 0
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { $load eq $second && [[$iterm getMTerm] getName] eq "D" } {
+        return [expr { !$through_cells || [first_stage $first] }]
+      }
+      if { [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+    set through_cells 1
   }
   return 0
 }
