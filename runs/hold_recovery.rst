@@ -13,55 +13,69 @@ both modes and targets are those of release 1.0.
 
 Run 11 signed off (``SIGNOFF PASS``) with 2,207 hold buffers, within the
 3,200 of this release's target, and every project check passed except
-one of the release targets, which it missed by 5 cells:
+one of the release targets, which it missed by 5 cells. Run 12, with a
+shorter scan chain order, met all three release targets but failed one
+item of sign-off's crossing check (see Scan chain order and the
+routed-cell target):
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 16 16 16 18
 
    * - Class, fast corner (``make hold-classes``)
      - Release 1.0 (run 9)
      - Release 1.1 (run 11)
-     - Change
+     - Run 12 (crossing failed)
+     - Change, run 9 to run 11
    * - Register to register in function
      - 3,503
      - 688
+     - 650
      - -2,815
    * - Clocked inputs under the input hold margin
      - 2,052
      - 1,178
+     - 1,179
      - -874
    * - SRAM inputs
      - 369
      - 218
+     - 211
      - -151
    * - Scan shift
      - 369
      - 59
+     - 190
      - -310
    * - Other clocked inputs (AHB, scan enable)
      - 111
      - 61
+     - 59
      - -50
    * - Crossings
      - 6
+     - 3
      - 3
      - -3
    * - Total hold buffers (at most 3,200)
      - 6,410
      - 2,207
+     - 2,292
      - -4,203
    * - Routed cells, taps and fill not counted
      - 78,864
      - 74,666
+     - 74,549
      - -4,198
    * - Routed cells other than hold buffers (at most 72,454)
      - 72,454
      - 72,459
+     - 72,257
      - +5
    * - Workload power (not above 107.22 mW)
      - 107.22 mW
      - 107.15 mW
+     - 107.11 mW
      - -0.07 mW
 
 Clocked inputs and the tree
@@ -394,8 +408,8 @@ beside it. The release run compared it (see the README).
 Against run 9, the routed block has 4 fewer delay buffers in its tree,
 6 more buffers on long wires and 3 more on heavy loads, which slew repair
 added where hold buffers had split long input wires before. Every other
-kind of cell is as many as in run 9. The miss stands in
-``signoff/pending`` after this one attempt.
+kind of cell is as many as in run 9. The second attempt at this target
+follows in the next section.
 
 The port registers lay 30.9 ps from the mean at SS, 35.4 ps at TT and
 37.1 ps at FF (release 1.0: 40.9, 31.2 and 33.5 ps). At TT and FF the
@@ -411,6 +425,126 @@ first detailed route gave it. The cut rules add up to 8% on M3 and M4,
 which does not account for the rest, and the cause of the longer route
 was not traced. Hold at FF is +3.8 ps, under the repair stage's 5 ps
 margin, because the block was routed again after that repair.
+
+Scan chain order and the routed-cell target
+-------------------------------------------
+
+Run 11 missed the routed-cell target by 5 cells. Its slew repair had put
+206 buffers on 64 nets after the tree and 41 on 21 nets at global route,
+and 62 of the first set drove a scan input at the end of a long wire. The
+chain order after the tree (``flow/scan_restitch.tcl``) kept the flip-flops
+of one clock leaf together, but took the leaves in the order of their
+first flip-flop on the chain, so consecutive leaves could lie far apart.
+In run 11 the chains summed 49.8 mm of scan links, 204 links were longer
+than 30 um and the longest was 287 um. The flip-flops at their ends, most
+of them bank read registers (SDFHx1), could not drive such a wire and
+their functional loads within the slew limit.
+
+The leaves are now taken in a nearest-leaf walk from the scan input,
+improved by 2-opt on the leaves' centres with both ends of the chain held,
+and each leaf keeps its old order or is reversed, whichever gives the
+shorter links into and out of it. Which links stay on one leaf does not
+change (12,764 of 13,903).
+
+A first trial (t12a) also ordered the flip-flops inside each leaf by
+nearest neighbour, which cut the scan links to 31.3 mm. Hold repair at
+global route then stalled at -4.6 ps against its 8 ps margin on a scan
+input of an LMCS table register, with 494 buffers inserted after 560
+iterations, and the trial was stopped there: links within a leaf had
+become so short that the scan inputs lost the wire delay that had met
+their hold time. The second trial (t12b) keeps the order inside each leaf.
+From run 11's placement, the tree step and global route read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Figure
+     - Run 11
+     - Trial t12b
+   * - Scan links (sum of Manhattan lengths)
+     - 49.8 mm
+     - 38.0 mm
+   * - Slew repair after the tree
+     - 206 buffers, 64 nets
+     - 25 buffers, 11 nets
+   * - Slew repair at global route
+     - 41 buffers, 21 nets
+     - 18 buffers, 10 nets
+   * - Hold buffers at global route (``hold*`` cells)
+     - 2,237
+     - 2,258
+   * - Cells at global route, taps and fill not counted
+     - 74,641
+     - 74,459
+   * - Setup after repair at global route (flow)
+     - +15.4 ps
+     - +15.8 ps
+
+The workload's activity from run 11, applied to both global-route
+databases with placement parasitics at TT, gave the same logic power
+(27.2 mW without the clock and the SRAMs' own models) to three digits.
+
+Run 12
+~~~~~~
+
+Run 12 is ``make signoff`` with ``NUM_CORES=8`` on a clean clone of
+f481876 with ``build/`` empty. Its tree step and global route equal
+trial t12b. The repair stage added 110 cells, the block was routed again
+with no violation, and every figure of the release came out within its
+limit. ``make release-targets`` read::
+
+   release_targets: PASS hold buffers: 2,292, at most 3,200 (release 1.0 6,410, change -4,118)
+   release_targets: PASS routed cells: 74,549, release 1.0 78,864 (change -4,315 against -4,118 hold buffers), without hold buffers 72,257, at most 72,454
+   release_targets: PASS workload power: 107.11 mW, at most release 1.0's 107.22 mW (change -0.11 mW, -0.1%)
+
+Its sign-off read setup +26.8 ps at SS, hold +15.9, +11.8 and +2.8 ps at
+SS, TT and FF, port registers within 32.5, 27.0 and 23.2 ps of the mean,
+and a clock-pin slew of 41.4 ps at TT. The hold buffers on scan links
+rose from 59 to 190 and those on register paths fell from 688 to 650.
+Its ``signoff run`` failed one item::
+
+   FAIL  crossings    8 of 9 items passed, 256 s
+           fail synchroniser/u_ahb_slave.request: u_ahb_slave.request to u_reg_file.u_sync.stage: stage 1 of 2 (u_reg_file.u_sync.stage) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[10], u_reg_file.u_sync.q
+   SIGNOFF FAIL gavle_lmcs (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The chain order kept a synchronizer's two stages together only where
+the first stage's output met the second stage's data pin directly. The
+register file's synchronizer passes an inverter there, because the scan
+flip-flops have only an inverted output, so its stages were ordered as
+two units. In run 11 they stayed in the order of the stitch after
+placement, with another flip-flop after them. Run 12 reversed the
+chain's last leaf and ended chain 10 on the first stage, which then
+drove ``scan_out[10]`` in functional mode. The chain order now pairs a
+first stage (data from ``rst_n`` or from a flip-flop of the other clock)
+with the flip-flop that its output reaches through buffers and
+inverters, as the stitch after placement does (7621439). From run 11's
+placement (trial t12c) every first stage is followed by its second stage,
+chain 10 ends on ``u_reg_file.u_sync.q``, and the tree step read 38.0 mm
+of scan links, 25 slew repair buffers and 1,662 hold buffers, as in run
+12, and global route gave the same cell counts as trial t12b. Sign-off's
+crossing check, run alone (``--only crossings``) on t12c's global-route
+database in the place of the final one, passed::
+
+   PASS  crossings    9 of 9 items passed, 88 s
+
+That database lacks the hold buffers that the repair stage adds after
+routing. No ``make signoff`` of 7621439 has run yet, so release 1.1 stays run
+11, and the routed-cell row stays in ``signoff/pending`` after two
+attempts, with run 11's 72,459 as the best figure of a run that signs
+off.
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Run 11's clock-pin slew of 54.4 ps at TT came from the leaf net
+``clknet_leaf_11_clk_regs``. Read from the final DEF, run 9 routed it
+over 61.8 um, 44.5 um of them on M5 and M6, and run 11 over 74.1 um with
+52.5 um on M3 and M4 and none on M6. The global router's layer
+assignment put it on the more resistive layers, since the tree gives
+leaf nets no layer range. Run 12 read 41.4 ps at
+``g_pipe[2].u_pipe/chroma.held_scale[9]``. A layer range for clock nets
+in global routing was not tried.
 
 Not checked
 -----------
@@ -428,3 +562,10 @@ Not checked
 - OpenRCX's index fault was read from its source and shown with edited
   rules files. It was not reported upstream, and no other OpenROAD
   version was tried.
+- The fixed chain order (7621439) ran through the tree step and global
+  route only (trial t12c), and sign-off's crossing check passed on that
+  database alone. No ``make signoff`` of it has run.
+- The chain order has no check of its own on chain ends. Sign-off's
+  crossing check found the fault of run 12.
+- The power of the trials was compared with run 11's activity and
+  placement parasitics only.

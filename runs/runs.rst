@@ -389,6 +389,51 @@ without macros. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 11,249
+   * - t12a
+     - run 11's placement, leaves ordered by distance and flip-flops by nearest neighbour inside each leaf
+     - clock tree (28 slew repair buffers, 1,660 hold buffers), global route; stopped in hold repair at -4.6 ps against the 8 ps margin after 494 buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t12b
+     - run 11's placement, f481876 (leaves ordered by distance, order inside each leaf kept)
+     - global route and repair (flow), 25 and 18 slew repair buffers against 206 and 41
+     - +15.8
+     - 0
+     - +7.8
+     - 0
+     - -
+     - 11,465 (74,459 cells)
+   * - run 12
+     - f481876, clean clone
+     - clock tree and repair (flow), equal to trial t12b
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - run 12
+     - same
+     - detailed route, repair stage (110 cells, routed again), sign-off FAIL on one crossing item (a chain ended on a synchronizer's first stage); release targets met (``hold_recovery``)
+     - +26.8 at sign-off
+     - 0
+     - +2.8 at sign-off
+     - -
+     - 0
+     - 11,231
+   * - t12c
+     - run 11's placement, 7621439 (synchronizer stages kept together)
+     - global route and repair (flow), every first stage followed by its second, cell counts equal to t12b's
+     - +15.8
+     - 0
+     - +7.8
+     - 0
+     - -
+     - 11,465 (74,459 cells)
 
 Records
 -------

@@ -14,7 +14,10 @@ The picture is the routed block of run 11, drawn by the flow and reduced by `mak
 `make signoff` on a clean clone of 5b9ac4b. Its `signoff run` ends **SIGNOFF PASS** (27 checks passed, 7 not
 applicable), and every project check after it passes but one of this release's own targets: the routed cells other
 than hold buffers are 5 over release 1.0's (see Status). Sign-off and the specification's targets are met, and that
-release target stands in `signoff/pending`. Release 1.0 is run 9 at commit eb05503. A
+release target stands in `signoff/pending`. Run 12, at f481876 with a shorter scan chain order, met that target
+(72,257) and the other release targets, but its sign-off failed one crossing item because a chain ended on a
+synchronizer's first stage. The chain order is fixed at 7621439, which has not had a full run yet, so the flow on
+`main` differs from release 1.1's in the scan chain order only. Release 1.0 is run 9 at commit eb05503. A
 `make signoff` with 8 threads on a clean checkout of 8b4955b, which carries that flow, ended `SIGNOFF PASS` in 131
 minutes with every project check passed.
 
@@ -101,12 +104,19 @@ database, which routed 381 added cells cleanly in a trial and 45 in run 11; the 
 
 Open and known weaknesses:
 
-- Routed cells other than hold buffers: 72,459 against release 1.0's 72,454. Where hold buffers no longer split long
-  input wires, slew repair added 9 buffers (6 on long wires, 3 on heavy loads), and the tree lost 4 delay buffers. It
-  stands in `signoff/pending`, after one attempt.
+- Routed cells other than hold buffers: 72,459 in release 1.1 against release 1.0's 72,454. Where hold buffers no
+  longer split long input wires, slew repair added 9 buffers (6 on long wires, 3 on heavy loads), and the tree lost
+  4 delay buffers. The second attempt ordered the scan chains by the distance between clock leaves, which took the
+  scan links from 49.8 to 38.0 mm and the slew repair buffers from 247 to 43. Run 12 (f481876) then read 72,257 cells
+  other than hold buffers, 2,292 hold buffers and 107.11 mW, but failed sign-off's crossing check: chain 10 ended on
+  the register file's synchronizer first stage, whose two stages the new order had split across an inverter. The fix
+  (7621439) keeps every synchronizer's stages together. It was run through global route only, where sign-off's
+  crossing check, run alone on that database, passed 9 of 9 items.
+  The row stays in `signoff/pending` after two attempts until a `make signoff` of the fixed flow signs off.
 - The clock-pin slew at TT rose to 54.4 ps (limit 60) at `u_read_port/g_lmcs[3].u_bank.read_data[61]`, whose leaf net
-  was routed to 14.4 fF and 3.1 kohm against 10.7 fF and 2.4 kohm in run 9. The first detailed route gave it, not the
-  repair stage. The cause of the longer route was not traced.
+  was routed over 74.1 um with 52.5 um on M3 and M4, against 61.8 um with 44.5 um on M5 and M6 in run 9. The global
+  router chose the more resistive layers, since the flow gives clock nets no layer range. Run 12 read 41.4 ps. A
+  layer range for clock nets was not tried.
 - The repair stage routes every wire again after a repair that changes cells, which takes as long as the first
   detailed route (about 40 minutes with 8 threads). Its setup repair keeps buffering, which stopped with RSZ-0074 at a
   40 ps setup margin in a trial on run 9's database. No trial upsized a driver; the resizes were threshold-voltage
