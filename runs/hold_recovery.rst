@@ -431,20 +431,21 @@ Scan chain order and the routed-cell target
 
 Run 11 missed the routed-cell target by 5 cells. Its slew repair had put
 206 buffers on 64 nets after the tree and 41 on 21 nets at global route,
-and 62 of the first set drove a scan input at the end of a long wire. The
+and 62 of the buffers added in the tree step drove a scan input at the
+end of a long wire. The
 chain order after the tree (``flow/scan_restitch.tcl``) kept the flip-flops
 of one clock leaf together, but took the leaves in the order of their
 first flip-flop on the chain, so consecutive leaves could lie far apart.
 In run 11 the chains summed 49.8 mm of scan links, 204 links were longer
-than 30 um and the longest was 287 um. The flip-flops at their ends, most
-of them bank read registers (SDFHx1), could not drive such a wire and
-their functional loads within the slew limit.
+than 30 um and the longest was 287 um. The flip-flops at their ends,
+many of them bank read registers (SDFHx1), could not drive such a wire
+and their functional loads within the slew limit.
 
 The leaves are now taken in a nearest-leaf walk from the scan input,
 improved by 2-opt on the leaves' centres with both ends of the chain held,
 and each leaf keeps its old order or is reversed, whichever gives the
 shorter links into and out of it. Which links stay on one leaf does not
-change (12,764 of 13,903).
+change (12,764 of 13,903 in run 12).
 
 A first trial (t12a) also ordered the flip-flops inside each leaf by
 nearest neighbour, which cut the scan links to 31.3 mm. Hold repair at
@@ -514,13 +515,13 @@ register file's synchronizer passes an inverter there, because the scan
 flip-flops have only an inverted output, so its stages were ordered as
 two units. In run 11 they stayed in the order of the stitch after
 placement, with another flip-flop after them. Run 12 reversed the
-chain's last leaf and ended chain 10 on the first stage, which then
+chain's last leaves and ended chain 10 on the first stage, which then
 drove ``scan_out[10]`` in functional mode. The chain order now pairs a
 first stage (data from ``rst_n`` or from a flip-flop of the other clock)
 with the flip-flop that its output reaches through buffers and
 inverters, as the stitch after placement does (7621439). From run 11's
-placement (trial t12c) every first stage is followed by its second stage,
-chain 10 ends on ``u_reg_file.u_sync.q``, and the tree step read 38.0 mm
+placement (trial t12c) every first stage is followed by its second stage
+(12,761 links stay on one leaf), chain 10 ends on ``u_reg_file.u_sync.q``, and the tree step read 38.0 mm
 of scan links, 25 slew repair buffers and 1,662 hold buffers, as in run
 12, and global route gave the same cell counts as trial t12b. Sign-off's
 crossing check, run alone (``--only crossings``) on t12c's global-route
