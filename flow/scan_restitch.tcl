@@ -134,6 +134,28 @@ proc first_stage { inst } {
   return [expr { $launch ne $capture }]
 }
 
+# List the flip-flops whose data pins a flip-flop's output reaches through buffers and inverters only
+proc data_loads { inst } {
+  set loads {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if { $master eq $::flop_master && [[$iterm getMTerm] getName] eq "D" } {
+        lappend loads $load
+      } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
 # Keep a synchronizer's stages together: the second stage takes the first one's output as data
 # That data can pass an inverter, as in the register file's synchronizer, which run 12 split and reversed so that
 # its chain ended on the first stage and the crossing check failed.
@@ -328,6 +350,13 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   }
   if { [llength $new_order] != [llength $order] } {
     utl::error FLW 976 "scan_restitch: chain $chain has [llength $new_order] flip-flops after ordering, [llength $order] before"
+  }
+
+  # Fail on a chain that ends on a synchronizer's first stage
+  # Its output would reach the scan output port in functional mode, beside its second stage.
+  set last [lindex $new_order end]
+  if { [first_stage $last] && [llength [data_loads $last]] == 1 } {
+    utl::error FLW 978 "scan_restitch: chain $chain ends on [$last getName], the first stage of a synchronizer"
   }
 
   # Sum the link lengths

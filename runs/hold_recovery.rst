@@ -530,7 +530,17 @@ database in the place of the final one, passed::
    PASS  crossings    9 of 9 items passed, 88 s
 
 That database lacks the hold buffers that the repair stage adds after
-routing. No ``make signoff`` of 7621439 has run yet, so release 1.1 stays run
+routing.
+
+The chain order now also stops the tree step when a chain would end on a
+synchronizer's first stage (a flip-flop that takes its data from
+``rst_n`` or the other clock and feeds one flip-flop's data pin). Run
+alone on run 11's tree database, whose chain 10 already holds the two
+stages apart, it stopped as it should::
+
+   [ERROR FLW-0978] scan_restitch: chain 10 ends on u_reg_file.u_sync.stage$_DFF_P_, the first stage of a synchronizer
+
+On t12c's tree database it passed and left the order as it was. No ``make signoff`` of 7621439 has run yet, so release 1.1 stays run
 11, and the routed-cell row stays in ``signoff/pending`` after two
 attempts, with run 11's 72,459 as the best figure of a run that signs
 off.
@@ -566,7 +576,5 @@ Not checked
 - The fixed chain order (7621439) ran through the tree step and global
   route only (trial t12c), and sign-off's crossing check passed on that
   database alone. No ``make signoff`` of it has run.
-- The chain order has no check of its own on chain ends. Sign-off's
-  crossing check found the fault of run 12.
 - The power of the trials was compared with run 11's activity and
   placement parasitics only.
