@@ -110,8 +110,9 @@ Open and known weaknesses:
   scan links from 49.8 to 38.0 mm and the slew repair buffers from 247 to 43. Run 12 (f481876) then read 72,257 cells
   other than hold buffers, 2,292 hold buffers and 107.11 mW, but failed sign-off's crossing check: chain 10 ended on
   the register file's synchronizer first stage, whose two stages the new order had split across an inverter. The fix
-  (7621439) keeps every synchronizer's stages together. It was run through global route only, where sign-off's
-  crossing check, run alone on that database, passed 9 of 9 items.
+  (7621439) keeps every synchronizer's stages together, and the tree step now stops on a chain that would end on a
+  first stage (d9587c9). The fixed flow was run through global route only, where sign-off's crossing check, run
+  alone on that database, passed 9 of 9 items.
   The row stays in `signoff/pending` after two attempts until a `make signoff` of the fixed flow signs off.
 - The clock-pin slew at TT rose to 54.4 ps (limit 60) at `u_read_port/g_lmcs[3].u_bank.read_data[61]`, whose leaf net
   was routed over 74.1 um with 52.5 um on M3 and M4, against 61.8 um with 44.5 um on M5 and M6 in run 9. The global
