@@ -685,11 +685,17 @@ crosses clocks. Scan insertion swaps the flip-flops for scan flip-flops
 after the floorplan and stitches the chains by location after a first
 placement, keeping the two stages of each synchronizer together, first
 stage first. Once the clock tree is built, each chain is put in a new
-order so that the flip-flops on one leaf of the tree follow each other,
-leaves in the order of their first flip-flop. A link within a leaf sees
-under 2 ps of clock skew at the fast corner and a link between leaves up
-to 52 ps, so links within a leaf need no hold buffer. On run 7's tree
-this raised the links within a leaf from 8,934 to 12,784 of 13,871. On the
+order so that the flip-flops on one leaf of the tree follow each other.
+A link within a leaf sees under 2 ps of clock skew at the fast corner and
+a link between leaves up to 52 ps, so links within a leaf need no hold
+buffer. On run 7's tree this raised the links within a leaf from 8,934
+to 12,784 of 13,871. The leaves follow a nearest-leaf walk from the scan
+input, shortened by 2-opt on their centres, and each leaf keeps its order
+or is reversed, whichever gives the shorter links into and out of it.
+The two stages of a synchronizer stay together, and no chain may end on
+a first stage. From run 11's placement this took the scan links from
+49.8 to 38.0 mm, and the slew repair buffers after the tree and at global
+route from 247 to 43. On the
 3-pipe netlist scan insertion swapped 13,887 flip-flops. Chains 0 to 14
 hold 921 or 922 flip-flops each and chain 15 holds 63.
 
