@@ -551,11 +551,42 @@ Clock-pin slew
 Run 11's clock-pin slew of 54.4 ps at TT came from the leaf net
 ``clknet_leaf_11_clk_regs``. Read from the final DEF, run 9 routed it
 over 61.8 um, 44.5 um of them on M5 and M6, and run 11 over 74.1 um with
-52.5 um on M3 and M4 and none on M6. The global router's layer
-assignment put it on the more resistive layers, since the tree gives
-leaf nets no layer range. Run 12 read 41.4 ps at
-``g_pipe[2].u_pipe/chroma.held_scale[9]``. A layer range for clock nets
-in global routing was not tried.
+52.5 um on M3 and M4 and none on M6 (30.2 um on M3, 22.3 on M4, 14.0
+on M5). The platform's routing settings give clock nets M4 to M7, and
+the global router took M4 and M5 for this leaf where run 9 took M5 and
+M6. Run 12 read 41.4 ps at ``g_pipe[2].u_pipe/chroma.held_scale[9]``.
+
+Trial t13c raised the lowest clock layer to M5 on t12c's tree database
+and ran global route and its repair with 6 threads. The worst clock-pin
+slew of the global-route estimate at TT stayed where it was, on the
+chroma lane leaf of pipe 2, and the tree's changed arrivals cost 575
+more hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - t12c, clock on M4 to M7
+     - t13c, clock on M5 to M7
+   * - Worst clock-pin slew at TT (estimate)
+     - 53.1 ps
+     - 53.1 ps
+   * - Clock pins over 50 ps (estimate)
+     - 2
+     - 2
+   * - Slew repair buffers
+     - 18
+     - 44
+   * - Hold buffers of the repair
+     - 217
+     - 792
+   * - Setup slack after repair
+     - +15.8 ps
+     - +15.9 ps
+
+The range stays at M4 to M7. The estimate reads the pipe 2 chroma leaf
+at 53.1 ps where run 12's sign-off read 41.4 ps, so it ranks the pins
+but does not give sign-off's figure.
 
 Not checked
 -----------

@@ -434,6 +434,15 @@ without macros. A dash means that the stage did not produce the figure.
      - 0
      - -
      - 11,465 (74,459 cells)
+   * - t13c
+     - t12c's tree database, clock nets on M5 to M7 instead of M4 to M7
+     - global route and repair (flow), 44 slew and 792 hold buffers against 18 and 217, worst clock-pin slew estimate unchanged at 53.1 ps (TT); not adopted
+     - +15.9
+     - 0
+     - +8.0
+     - 0
+     - -
+     - 11,489 (74,737 cells)
 
 Records
 -------

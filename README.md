@@ -115,9 +115,11 @@ Open and known weaknesses:
   alone on that database, passed 9 of 9 items.
   The row stays in `signoff/pending` after two attempts until a `make signoff` of the fixed flow signs off.
 - The clock-pin slew at TT rose to 54.4 ps (limit 60) at `u_read_port/g_lmcs[3].u_bank.read_data[61]`, whose leaf net
-  was routed over 74.1 um with 52.5 um on M3 and M4, against 61.8 um with 44.5 um on M5 and M6 in run 9. The global
-  router chose the more resistive layers, since the flow gives clock nets no layer range. Run 12 read 41.4 ps. A
-  layer range for clock nets was not tried.
+  was routed over 74.1 um with 52.5 um on M3 and M4, against 61.8 um with 44.5 um on M5 and M6 in run 9. The
+  platform's routing settings give clock nets M4 to M7, so the router could choose either. Run 12 read 41.4 ps. A
+  trial on t12c's tree with clock nets on M5 to M7 (t13c) left the worst clock-pin slew of the global-route
+  estimate at 53.1 ps at TT, on a chroma lane leaf, and needed 792 hold buffers at global route against 217, so the
+  range was kept.
 - The repair stage routes every wire again after a repair that changes cells, which takes as long as the first
   detailed route (about 40 minutes with 8 threads). Its setup repair keeps buffering, which stopped with RSZ-0074 at a
   40 ps setup margin in a trial on run 9's database. No trial upsized a driver; the resizes were threshold-voltage
