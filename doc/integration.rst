@@ -10,11 +10,9 @@ the north, and software reads its status over AHB-Lite. These notes give
 what you need to place, connect, time and power the block in the SoC. The
 ports, formats and registers are given in the interface specification.
 
-Every figure below names the run that made it. Run 11 is release 1.1: its
-``signoff run`` ends in SIGNOFF PASS, and the views that it built are
-the ones to integrate. Its ``make signoff`` fails on one release target,
-because the routed cells other than hold buffers are 5 more than release
-1.0's.
+Every figure below names the run that made it. Run 13 is release 1.1:
+its ``make signoff`` ends in SIGNOFF PASS with every project check
+passed, and the views that it built are the ones to integrate.
 
 Block and pins
 --------------
@@ -57,7 +55,7 @@ the north edge the parser and the fabric.
      - above the strip of the core that each chain covers
    * - Core
      - ``VDD``, ``VSS``
-     - 24 straps each
+     - 25 straps each
      - M7
      - 0.544 um straps over the full core height
 
@@ -80,19 +78,19 @@ Clocks and port budgets
      - Mean register arrival, SS and FF
    * - ``clk``
      - 1.0 GHz in functional mode, 100 MHz in scan shift
-     - 372 to 472 ps
-     - 229 to 312 ps
-     - 439 and 264 ps
+     - 371 to 472 ps
+     - 227 to 308 ps
+     - 445 and 267 ps
    * - ``hclk``
      - 400 MHz in functional mode, 100 MHz in scan shift, with no
        phase relation to ``clk``
-     - 156 to 180 ps
-     - 88 to 101 ps
-     - 221 and 115 ps
+     - 157 to 180 ps
+     - 88 to 100 ps
+     - 220 and 114 ps
 
 The insertion delays are the rising-edge clock tree paths of the timing
-models of run 11, from an ideal edge at the pin. The mean register
-arrival is sign-off's for run 11, which drives the clock pin through
+models of run 13, from an ideal edge at the pin. The mean register
+arrival is sign-off's for run 13, which drives the clock pin through
 ``BUFx2_ASAP7_75t_R`` as the SDC does, so it includes that buffer.
 Balance the SoC's tree to these insertion delays. The spread between
 minimum and maximum is the skew inside the block, which the timing
@@ -245,12 +243,12 @@ confirm this pad size.
      - 4.66%
      - 4.63%
 
-Both drops are sign-off's for run 11, the second from ``make ir-bumps``.
+Both drops are sign-off's for run 13, the second from ``make ir-bumps``.
 Without the pad, one point per bump breaks the 3% limit, so the pad is
 needed. The limit is the block's share. If the SoC's grid adds its own
 drop, the two share the SoC's limit.
 
-The block draws 107.2 mW in run 11, from sign-off's power analysis with
+The block draws 107.1 mW in run 13, from sign-off's power analysis with
 the switching activity of the testbench's sustained workload, in which
 every pipe takes 2 luma and 1 chroma samples per cycle. Of that, the 20
 SRAM macros take 83.6 mW.
@@ -263,7 +261,7 @@ inverted output, so a chain inverts where it has an odd number of
 inverting stages. Drive ``test_mode`` high during scan test, which enables
 every clock gate and bypasses the reset synchronizer so that ``rst_n``
 acts directly. The SRAMs are not on the chains. The chain lengths below
-are from the scan shift simulation of run 11's routed netlist, which
+are from the scan shift simulation of run 13's routed netlist, which
 shifted every bit through each chain.
 
 .. list-table::
@@ -344,9 +342,9 @@ earliest one for min paths. In OpenSTA and OpenROAD, after
    read_liberty -corner ff -min gavle_lmcs_fast_min.lib
 
 A top that reads the latest model alone times hold on the paths that
-leave the block from the latest arrival. In run 11 that is up to 87.1 ps
-(SS) and 39.1 ps (FF) late, at ``alf_valid[0]`` with 10 fF, over the 617
-outputs with a clocked path. OpenSTA does not serve min paths from a
+leave the block from the latest arrival. In run 13 that is up to 80.1 ps
+late at SS (``alf_valid[1]``) and 38.2 ps at FF (``ahb_hreadyout``), with
+10 fF, over the 617 outputs with a clocked path. OpenSTA does not serve min paths from a
 second arc in the same model, so the earliest arrivals come in a model of
 their own.
 
@@ -359,7 +357,7 @@ tables stay those of the latest path. OpenSTA pairs the two models arc by
 arc, and where the earliest model lacks an arc, it warns (STA-1111) and
 times that arc's min paths from the latest model.
 
-The arrivals of run 11 by group, from the clock pin with no load outside
+The arrivals of run 13 by group, from the clock pin with no load outside
 the block, are as follows.
 
 .. list-table::
@@ -371,33 +369,33 @@ the block, are as follows.
      - Earliest to latest, FF
      - Widest spread of one output, SS and FF
    * - ``rec_pic_ready``
-     - 625 to 768 ps
-     - 360 to 470 ps
-     - 46.3 and 30.1 ps
+     - 648 to 779 ps
+     - 376 to 475 ps
+     - 48.1 and 28.7 ps
    * - ``dbk_*``
-     - 514 to 713 ps
-     - 303 to 415 ps
-     - 43.7 and 22.2 ps
+     - 519 to 724 ps
+     - 305 to 435 ps
+     - 43.1 and 24.0 ps
    * - ``alf_*``
-     - 523 to 780 ps
-     - 303 to 462 ps
-     - 82.2 and 38.3 ps
+     - 526 to 827 ps
+     - 305 to 480 ps
+     - 75.3 and 35.7 ps
    * - ``desc_ready``
-     - 588 to 633 ps
-     - 335 to 373 ps
-     - 31.1 and 20.1 ps
+     - 598 to 635 ps
+     - 339 to 374 ps
+     - 29.5 and 20.0 ps
    * - ``aps_ready``
-     - 567 to 600 ps
-     - 331 to 347 ps
-     - 32.9 and 16.1 ps
+     - 595 to 623 ps
+     - 342 to 357 ps
+     - 28.1 and 14.6 ps
    * - ``ahb_*`` (``hclk``)
-     - 282 to 451 ps
-     - 149 to 228 ps
-     - 82.2 and 39.3 ps
+     - 284 to 452 ps
+     - 149 to 229 ps
+     - 81.4 and 39.0 ps
    * - ``scan_out``
-     - 268 to 804 ps
-     - 142 to 467 ps
-     - 60.2 and 33.8 ps
+     - 267 to 816 ps
+     - 141 to 488 ps
+     - 60.8 and 35.7 ps
 
 The views are checked as follows.
 
@@ -427,12 +425,12 @@ The views are checked as follows.
        lacks. It is run once more with the slow latest model in place of
        the earliest one, and ``make views`` fails unless it fails there.
 
-In run 11 every check passed. The largest differences between the models
+In run 13 every check passed. The largest differences between the models
 and the routed block were 0.00 ps (SS) and 0.00 ps (FF) in setup and
-hold, 1.06 ps (SS) and 1.10 ps (FF) in the latest clock-to-output
-arrival, and 1.06 ps (SS) and 1.07 ps (FF) in the earliest. With the
+hold, 1.05 ps (SS) and 1.10 ps (FF) in the latest clock-to-output
+arrival, and 1.05 ps (SS) and 1.07 ps (FF) in the earliest. With the
 slow latest model in place of the earliest one, the check failed on all
-16 outputs that it times, by up to 65.2 ps (``ahb_hresp``).
+16 outputs that it times, by up to 63.4 ps (``ahb_hresp``).
 
 What was not checked
 --------------------

@@ -14,7 +14,7 @@ The block has one frame pipe for each picture in flight. The parameter
 design. Three pipes, the fewest that the block accepts, come nearest the
 requirements' estimate of about 50,000 placed cells. The plan is 70,000
 cells at the start of placement, derived unit by unit in the section Size
-below, and run 11 routed 74,666. Each pipe sustains 2 luma and 1 chroma
+below, and run 13 routed 74,550. Each pipe sustains 2 luma and 1 chroma
 samples per cycle, so the throughput scales with the pipe count. Each identifier keeps
 ``NUM_PIPES + 1`` versions of its parameters, so that every pipe can hold
 one version while the parser writes a new one. In this document P stands
@@ -856,8 +856,8 @@ after placement (8,426 hold buffers, 1,710 clock tree cells and 53 repair
 buffers), so the plan for the routed block was about 80,000 cells (80,201
 in run 7). Since hold is repaired before routing only to the margin that
 the global-route estimate supports, and the input-port registers sit near
-the mean arrival, the flow adds 4,145 cells after placement in run 11
-(2,207 hold buffers), and the routed block has 74,666 cells. Scan insertion swaps each of the 13,887 flip-flops for a scan
+the mean arrival, the flow adds 4,029 cells after placement in run 13
+(2,293 hold buffers), and the routed block has 74,550 cells. Scan insertion swaps each of the 13,887 flip-flops for a scan
 flip-flop one for one and adds no cell.
 
 ``make size-check`` holds the placed count to 70,000 within 1,000 cells

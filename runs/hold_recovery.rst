@@ -7,8 +7,8 @@ three causes: a 20 ps hold margin before routing, input-port registers
 clocked late on the tree, and a repair stage on the routed database that
 could not yet route added cells. This record takes each class to its
 cause and fix. The trials ran from run 9's placement (``3_place.odb``) in
-folders of their own, and run 11 is ``make signoff`` on a clean clone of
-the release commit. The RTL, outline, pin plan, power grid, constraints of
+folders of their own, and runs 11, 12 and 13 are ``make signoff`` on
+clean clones. The RTL, outline, pin plan, power grid, constraints of
 both modes and targets are those of release 1.0.
 
 Run 11 signed off (``SIGNOFF PASS``) with 2,207 hold buffers, within the
@@ -16,44 +16,53 @@ Run 11 signed off (``SIGNOFF PASS``) with 2,207 hold buffers, within the
 one of the release targets, which it missed by 5 cells. Run 12, with a
 shorter scan chain order, met all three release targets but failed one
 item of sign-off's crossing check (see Scan chain order and the
-routed-cell target):
+routed-cell target). Run 13, with that order fixed, signed off with
+every project check passed and every release target met, and is
+release 1.1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 30 14 14 14 14 14
 
    * - Class, fast corner (``make hold-classes``)
      - Release 1.0 (run 9)
-     - Release 1.1 (run 11)
+     - Run 11
      - Run 12 (crossing failed)
-     - Change, run 9 to run 11
+     - Release 1.1 (run 13)
+     - Change, run 9 to run 13
    * - Register to register in function
      - 3,503
      - 688
      - 650
-     - -2,815
+     - 652
+     - -2,851
    * - Clocked inputs under the input hold margin
      - 2,052
      - 1,178
      - 1,179
-     - -874
+     - 1,181
+     - -871
    * - SRAM inputs
      - 369
      - 218
      - 211
-     - -151
+     - 211
+     - -158
    * - Scan shift
      - 369
      - 59
      - 190
-     - -310
+     - 187
+     - -182
    * - Other clocked inputs (AHB, scan enable)
      - 111
      - 61
      - 59
-     - -50
+     - 59
+     - -52
    * - Crossings
      - 6
+     - 3
      - 3
      - 3
      - -3
@@ -61,22 +70,26 @@ routed-cell target):
      - 6,410
      - 2,207
      - 2,292
-     - -4,203
+     - 2,293
+     - -4,117
    * - Routed cells, taps and fill not counted
      - 78,864
      - 74,666
      - 74,549
-     - -4,198
+     - 74,550
+     - -4,314
    * - Routed cells other than hold buffers (at most 72,454)
      - 72,454
      - 72,459
      - 72,257
-     - +5
+     - 72,257
+     - -197
    * - Workload power (not above 107.22 mW)
      - 107.22 mW
      - 107.15 mW
      - 107.11 mW
-     - -0.07 mW
+     - 107.11 mW
+     - -0.11 mW
 
 Clocked inputs and the tree
 ---------------------------
@@ -353,8 +366,9 @@ model and one capture flip-flop on ``alf_valid[0]``, the installed
 unchanged. Both arcs in one view were not honoured. The model check holds
 the earliest arrival to its 5 ps bound like the others, and fails on an
 earliest view that lacks an arc (STA-1111) and on the slow latest view
-read in its place (16 of 16 outputs, up to 63.5 ps). Run 11's figures are
-in ``runs/handoff_views.rst`` and the integration notes.
+read in its place (16 of 16 outputs, up to 63.5 ps on run 9). The views
+of release 1.1 (run 13) and their check figures are in the integration
+notes.
 
 Run 11
 ------
@@ -540,10 +554,53 @@ stages apart, it stopped as it should::
 
    [ERROR FLW-0978] scan_restitch: chain 10 ends on u_reg_file.u_sync.stage$_DFF_P_, the first stage of a synchronizer
 
-On t12c's tree database it passed and left the order as it was. No ``make signoff`` of 7621439 has run yet, so release 1.1 stays run
-11, and the routed-cell row stays in ``signoff/pending`` after two
-attempts, with run 11's 72,459 as the best figure of a run that signs
-off.
+On t12c's tree database it passed and left the order as it was.
+
+Run 13
+~~~~~~
+
+Run 13 is ``make signoff`` with ``NUM_CORES=8`` on a clean clone of
+25e2d6b with ``build/`` empty, which carries both fixes. It ran for 3
+hours and 22 minutes and ended with exit status 0. Its placement equals
+run 11's, its tree step read 49,751 um of scan links before the new
+order and 37,994 um after it, with 1,662 hold buffers, and its global
+route gave the same figures as trial t12c. The repair stage on the
+routed database read::
+
+   eco: routed database slew misses 3, capacitance misses 0
+   eco: 4 drivers of slew misses swapped to a faster threshold voltage
+   [INFO RSZ-0032] Inserted 110 hold buffers.
+   eco: 111 cells added, 222 nets changed
+   eco: wires of 75274 nets removed for a new detailed route
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: after repair slew misses 0, capacitance misses 0
+
+Sign-off passed every check, the crossings included::
+
+   PASS  crossings    9 of 9 items passed, 303 s
+   PASS  clocks       16 of 16 items passed, 1138 s
+   PASS  rtl          7 of 7 items passed, 1241 s
+   PASS  ir           2 of 2 items passed, 1380 s
+   SIGNOFF PASS gavle_lmcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make release-targets`` read::
+
+   release_targets: PASS hold buffers: 2,293, at most 3,200 (release 1.0 6,410, change -4,117)
+   release_targets: PASS routed cells: 74,550, release 1.0 78,864 (change -4,314 against -4,117 hold buffers), without hold buffers 72,257, at most 72,454
+   release_targets: PASS workload power: 107.11 mW, at most release 1.0's 107.22 mW (change -0.11 mW, -0.1%)
+   release_targets: PASS, 3 of 3 targets met
+
+Setup was +22.8 ps at SS and hold +15.6, +11.5 and +4.1 ps at SS, TT and
+FF. The port registers lay within 32.9, 27.4 and 23.5 ps of the mean,
+and the clock-pin slew was 40.9 ps at TT. Chain 10 now ends on
+``u_reg_file.u_sync.q``. Scan shift took 187 hold buffers on 107 links,
+against 59 on 21 in run 11. ``make hold-classes`` reads every one of
+those links between two clock leaves, with the capturing leaf's clock
+4.4 to 63.1 ps after the launching one's at FF, and each of them would
+keep 13.5 ps or more without that skew. The leaf order weighs distance
+only, not the skew between leaves. Run 13 is release 1.1, and the routed-cell row
+has left ``signoff/pending``. The scan chain order was the second
+attempt at that target.
 
 Clock-pin slew
 ~~~~~~~~~~~~~~
@@ -554,7 +611,8 @@ over 61.8 um, 44.5 um of them on M5 and M6, and run 11 over 74.1 um with
 52.5 um on M3 and M4 and none on M6 (30.2 um on M3, 22.3 on M4, 14.0
 on M5). The platform's routing settings give clock nets M4 to M7, and
 the global router took M4 and M5 for this leaf where run 9 took M5 and
-M6. Run 12 read 41.4 ps at ``g_pipe[2].u_pipe/chroma.held_scale[9]``.
+M6. Runs 12 and 13 read 41.4 and 40.9 ps at
+``g_pipe[2].u_pipe/chroma.held_scale[9]``.
 
 Trial t13c raised the lowest clock layer to M5 on t12c's tree database
 and ran global route and its repair with 6 threads. The worst clock-pin

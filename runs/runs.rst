@@ -434,12 +434,30 @@ without macros. A dash means that the stage did not produce the figure.
      - 0
      - -
      - 11,465 (74,459 cells)
+   * - run 13
+     - 25e2d6b, clean clone (chain order with synchronizer stages kept together)
+     - clock tree and global route (flow), equal to trial t12c
+     - +15.8
+     - 0
+     - +7.8
+     - 0
+     - -
+     - 11,465
+   * - run 13
+     - same
+     - detailed route, repair stage (111 cells, routed again), sign-off PASS, every project check and release target met; release 1.1 (``hold_recovery``)
+     - +22.8 at sign-off
+     - 0
+     - +4.1 at sign-off
+     - -
+     - 0
+     - 11,231
    * - t13c
      - t12c's tree database, clock nets on M5 to M7 instead of M4 to M7
      - global route and repair (flow), 44 slew and 792 hold buffers against 18 and 217, worst clock-pin slew estimate unchanged at 53.1 ps (TT); not adopted
      - +15.9
      - 0
-     - +8.0
+     - +7.8
      - 0
      - -
      - 11,489 (74,737 cells)

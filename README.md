@@ -8,22 +8,18 @@ binds each picture to the versions current at its start, and streams each CTB's 
 block is `gavle_lmcs`, built for ASAP7 with the metal stack cut to M7, at 1.0 GHz (SS, 0.63 V, 100 C), with three
 pipes (`NUM_PIPES = 3`).
 
-![Routed block of run 11: macros in three rows with pipe bands between them, M7 straps clustered under the bumps](runs/layout.png)
+![Routed block of run 13: macros in three rows with pipe bands between them, M7 straps clustered under the bumps](runs/layout.png)
 
-The picture is the routed block of run 11, drawn by the flow and reduced by `make picture`. Release 1.1 is run 11,
-`make signoff` on a clean clone of 5b9ac4b. Its `signoff run` ends **SIGNOFF PASS** (27 checks passed, 7 not
-applicable), and every project check after it passes but one of this release's own targets: the routed cells other
-than hold buffers are 5 over release 1.0's (see Status). Sign-off and the specification's targets are met, and that
-release target stands in `signoff/pending`. Run 12, at f481876 with a shorter scan chain order, met that target
-(72,257) and the other release targets, but its sign-off failed one crossing item because a chain ended on a
-synchronizer's first stage. The chain order is fixed at 7621439, which has not had a full run yet, so the flow on
-`main` differs from release 1.1's in the scan chain order only. Release 1.0 is run 9 at commit eb05503. A
-`make signoff` with 8 threads on a clean checkout of 8b4955b, which carries that flow, ended `SIGNOFF PASS` in 131
-minutes with every project check passed.
+The picture is the routed block of run 13, drawn by the flow and reduced by `make picture`. Release 1.1 is run 13,
+`make signoff` with 8 threads on a clean clone of 25e2d6b with `build/` empty. It ended **SIGNOFF PASS** (28 checks
+passed, 6 not applicable) in 3 hours and 22 minutes, and every project check after it passed, the release targets
+included. Later commits change documents only. Release 1.0 is run 9 at commit eb05503. A `make signoff` with 8
+threads on a clean checkout of 8b4955b, which carries that flow, ended `SIGNOFF PASS` in 131 minutes with every
+project check passed.
 
 ## Targets and results
 
-Figures are from run 11 alone, `make signoff` with `NUM_CORES=8` on a clean clone of 5b9ac4b with `build/` empty
+Figures are from run 13 alone, `make signoff` with `NUM_CORES=8` on a clean clone of 25e2d6b with `build/` empty
 (`runs/hold_recovery.rst`). The RTL is that of the freeze (ad80c20). Timing is sign-off's, with extracted parasitics,
 at SS 0.63 V 100 C, TT and FF. Where a figure changed, release 1.0's stands beside it. Sign-off now extracts with the
 rules that the platform cut leaves, as the flow does, and reads 4% more wire capacitance on the same wires than with
@@ -35,25 +31,25 @@ the kit's rules, which release 1.0's figures rest on (specification, Timing clos
 | Chroma samples per cycle per pipe | at least 1.0 | 1.0 | | bench `workload` |
 | Latency west to east, every lane | exactly 8 cycles, no spread | 8 to 8 | | all sample runs |
 | Bench, coverage, mutants | every run, 90% of lines and branches, 85% and 70% of mutants | 12 runs (16 of 16 bench items), 99.2% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | | sign-off |
-| Core clock setup, both modes | no negative slack | +29.8 ps at SS (func), +462 ps in shift | +25.5 ps, +468 ps | sign-off |
-| Hold, both modes and clocks | no negative slack | +16.0 ps at SS, +8.6 ps at TT, +3.8 ps at FF | +10.9, +11.3, +11.7 ps | sign-off |
-| Port registers against the mean clock arrival | within 50 ps | 30.9 ps at SS, 35.4 ps at TT, 37.1 ps at FF | 40.9, 31.2, 33.5 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 54.4 ps | 38.2 ps | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty's limits | none over; worst slew 298 ps of 320, worst load 20.1 fF of 23.0 at SS | 290 ps, 19.3 fF | sign-off `electrical` |
+| Core clock setup, both modes | no negative slack | +22.8 ps at SS (func), +470 ps in shift | +25.5 ps, +468 ps | sign-off |
+| Hold, both modes and clocks | no negative slack | +15.6 ps at SS, +11.5 ps at TT, +4.1 ps at FF | +10.9, +11.3, +11.7 ps | sign-off |
+| Port registers against the mean clock arrival | within 50 ps | 32.9 ps at SS, 27.4 ps at TT, 23.5 ps at FF | 40.9, 31.2, 33.5 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 40.9 ps | 38.2 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty's limits | none over; worst slew 299 ps of 320, worst load 19.6 fF of 23.0 at SS | 290 ps, 19.3 fF | sign-off `electrical` |
 | Outline | twice as tall as wide, die at most 50,600 um2 | 159.03 x 318.06 um, 2.000, 50,581 um2 | | `make check`, sign-off `goals` |
 | Utilization at the start of placement | 48% | 48.1% | | `make check` |
 | SLVT share of cells | at most 32% | 13.1% | | `make check` |
 | M6 and M7 strap tracks | at most 15% and 20% | 14.7% and 18.7% | | `make check` |
-| Static IR drop per rail, 10 um pads | at most 3% | 2.55% VDD, 2.55% VSS at 107.2 mW | 2.56%, 2.56% | sign-off `ir` |
+| Static IR drop per rail, 10 um pads | at most 3% | 2.55% VDD, 2.55% VSS at 107.1 mW | 2.56%, 2.56% | sign-off `ir` |
 | Static IR drop, one point per bump | reported beside it | 4.66% VDD, 4.63% VSS (over 3% without the pads, as expected) | 4.67%, 4.63% | `make ir-bumps` |
 | Routing, DRC, LVS | no marker or error | none (the DRC deck ran on 103 of the die's 512 windows, as sign-off samples them) | | sign-off |
 | Final netlist against the RTL | every register paired and equal | 14,681 of 14,721 registers proved, the other 40 equal in 64 random runs of 20,000 cycles; 13,899 of 13,899 proved against the synthesized netlist | | sign-off `rtl` and `equiv` |
 | No shape above M7 in the GDS | none | none | | `make gds-check` |
 | Scan chains | 16 chains, shift through every chain | 16 chains (15 of 921 or 922 flip-flops on clk, one of 63 on hclk), every bit through | | `make scan-check` |
-| Placed cells | about 50,000 (the requirements' estimate, made for 4 pipes); plan 70,000 within 1,000 at 3 pipes | 70,521 at the start of placement (+0.7% from the plan, +41% from the estimate), 74,666 routed, taps and fill not counted (specification, Size) | 78,864 routed | `make size-check` |
-| Hold buffers | at most 3,200 | 2,207: 688 register to register, 1,178 on clocked inputs, 218 on paths into SRAM inputs, 59 on scan shift, 64 other | 6,410: 3,503, 2,052, 369, 369, 117 | `make hold-classes`, `make release-targets` |
-| Routed cells other than hold buffers | no more than release 1.0's 72,454 | **72,459, 5 over** | 72,454 | `make release-targets` |
-| Power on the workload | not above release 1.0's | 107.15 mW | 107.22 mW | sign-off `power`, `make release-targets` |
+| Placed cells | about 50,000 (the requirements' estimate, made for 4 pipes); plan 70,000 within 1,000 at 3 pipes | 70,521 at the start of placement (+0.7% from the plan, +41% from the estimate), 74,550 routed, taps and fill not counted (specification, Size) | 78,864 routed | `make size-check` |
+| Hold buffers | at most 3,200 | 2,293: 652 register to register, 1,181 on clocked inputs, 211 on paths into SRAM inputs, 187 on scan shift, 62 other | 6,410: 3,503, 2,052, 369, 369, 117 | `make hold-classes`, `make release-targets` |
+| Routed cells other than hold buffers | no more than release 1.0's 72,454 | 72,257 | 72,454 | `make release-targets` |
+| Power on the workload | not above release 1.0's | 107.11 mW | 107.22 mW | sign-off `power`, `make release-targets` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | | sign-off |
 
 ## RTL freeze
@@ -65,19 +61,25 @@ testbench is locked as of release 1.0.
 
 ## Release 1.1
 
-Release 1.1 is run 11 at commit 5b9ac4b. It recovers the hold buffers of release 1.0 at their causes
-(`runs/hold_recovery.rst`): the tree builder had put the ungated registers, which hold every input-port register,
-29 ps after the mean at SS with a third delay buffer at the root of their tree; hold was repaired before routing to a
-20 ps margin that the global-route estimate did not need; and the repair stage on the routed database could not route
+Release 1.1 is run 13 at commit 25e2d6b. It recovers the hold buffers of release 1.0 at their causes
+(`runs/hold_recovery.rst`). The tree builder had put the ungated registers, which hold every input-port register,
+29 ps after the mean at SS with a third delay buffer at the root of their tree. Hold was repaired before routing to a
+20 ps margin that the global-route estimate did not need, and the repair stage on the routed database could not route
 the cells that it added. The flow now removes such delay buffers after the tree, repairs hold before routing to the
 99th percentile of the measured gap (8 ps), and routes the block again in detail after a repair on the routed
-database. The hand-off views now carry the earliest clock-to-output arrivals in a second Liberty view per corner.
+database. It orders the scan chains by the distance between clock leaves, with a synchronizer's two stages kept
+together, which took the scan links from 49.8 to 38.0 mm and the slew repair buffers after the tree and at global
+route from 247 to 43. The hand-off views now carry the earliest clock-to-output arrivals in a second Liberty view per
+corner.
 
-`signoff run signoff/gavle_lmcs.toml --release` on run 11, in the clone of 5b9ac4b whose pending list was still
-empty, ended:
+Two earlier full runs did not make the release. Run 11 (5b9ac4b) signed off with 2,207 hold buffers but had 72,459
+routed cells other than hold buffers, 5 over release 1.0's. Run 12 (f481876) met every release target but failed one
+item of sign-off's crossing check, because its chain order ended chain 10 on a synchronizer's first stage.
+
+`signoff run signoff/gavle_lmcs.toml --release` on run 13, in its clone of 25e2d6b, ended in 21 minutes:
 
 ```
-PASS  rtl          7 of 7 items passed, 1167 s
+PASS  ir           2 of 2 items passed, 1265 s
 N/A   levels       no macro is a hardened block with a gds and no netlist
 PASS  goals        5 of 5 items passed, 0 s
 N/A   faults       no [[fault]] is listed for this run
@@ -85,11 +87,11 @@ PASS  record       20 of 20 items passed, 0 s
 SIGNOFF PASS gavle_lmcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The routed-cell row was added to `signoff/pending` after that run, from `make release-targets`. A second `--release`
-run with that row in place also ended `SIGNOFF PASS` with 29 checks passed, because the row is one of the project's
-own and sign-off does not judge it.
+The record check compared the figures that `make signoff` wrote to `runs/signoff.csv`, which holds run 13's
+figures. The clone's `signoff/pending` still held the routed-cell row of run 11, which is one of the project's own
+rows and which sign-off does not judge. The row has since been removed.
 
-`make views` built the hand-off views from run 11 into `build/handoff` and passed its checks: the GDS (no shape above
+`make views` built the hand-off views from run 13 into `build/handoff` and passed its checks: the GDS (no shape above
 M7), the M7-topped LEF abstract (and a failure on each of five damaged copies), and the latest and earliest Liberty
 timing models for SS and FF against the routed block (largest difference 1.10 ps against a 5 ps bound, and a failure
 on the slow latest model read as the earliest one). None of these views is committed. The integration notes
@@ -97,34 +99,29 @@ on the slow latest model read as the earliest one). None of these views is commi
 
 ## Status
 
-Closed: every target in the table but one, in one `make signoff` (run 11); the specification, interface,
-integration notes and design review record (`doc/`); the reference model (`model/`); the protocol models (`make
-model`); the RTL; the self-checking testbench with coverage and mutants in CI; the repair stage on the routed
-database, which routed 381 added cells cleanly in a trial and 45 in run 11; the hand-off views with their checks.
+Closed: every target in the table, in one `make signoff` (run 13); the specification, interface, integration notes
+and design review record (`doc/`); the reference model (`model/`); the protocol models (`make model`); the RTL; the
+self-checking testbench with coverage and mutants in CI; the repair stage on the routed database, which routed 381
+added cells cleanly in a trial and 111 in run 13; the hand-off views with their checks. `signoff/pending` is empty.
 
 Open and known weaknesses:
 
-- Routed cells other than hold buffers: 72,459 in release 1.1 against release 1.0's 72,454. Where hold buffers no
-  longer split long input wires, slew repair added 9 buffers (6 on long wires, 3 on heavy loads), and the tree lost
-  4 delay buffers. The second attempt ordered the scan chains by the distance between clock leaves, which took the
-  scan links from 49.8 to 38.0 mm and the slew repair buffers from 247 to 43. Run 12 (f481876) then read 72,257 cells
-  other than hold buffers, 2,292 hold buffers and 107.11 mW, but failed sign-off's crossing check: chain 10 ended on
-  the register file's synchronizer first stage, whose two stages the new order had split across an inverter. The fix
-  (7621439) keeps every synchronizer's stages together, and the tree step now stops on a chain that would end on a
-  first stage (d9587c9). The fixed flow was run through global route only, where sign-off's crossing check, run
-  alone on that database, passed 9 of 9 items.
-  The row stays in `signoff/pending` after two attempts until a `make signoff` of the fixed flow signs off.
-- The clock-pin slew at TT rose to 54.4 ps (limit 60) at `u_read_port/g_lmcs[3].u_bank.read_data[61]`, whose leaf net
-  was routed over 74.1 um with 52.5 um on M3 and M4, against 61.8 um with 44.5 um on M5 and M6 in run 9. The
-  platform's routing settings give clock nets M4 to M7, so the router could choose either. Run 12 read 41.4 ps. A
-  trial on t12c's tree with clock nets on M5 to M7 (t13c) left the worst clock-pin slew of the global-route
-  estimate at 53.1 ps at TT, on a chroma lane leaf, and needed 792 hold buffers at global route against 217, so the
-  range was kept.
+- The clock-pin slew at TT was 54.4 ps (limit 60) in run 11 at `u_read_port/g_lmcs[3].u_bank.read_data[61]`, whose
+  leaf net was routed over 74.1 um with 52.5 um on M3 and M4, against 61.8 um with 44.5 um on M5 and M6 in run 9.
+  The platform's routing settings give clock nets M4 to M7, so the router could choose either. Runs 12 and 13 read
+  41.4 and 40.9 ps. A trial on t12c's tree with clock nets on M5 to M7 (t13c) left the worst clock-pin slew of the
+  global-route estimate at 53.1 ps at TT, on a chroma lane leaf, and needed 792 hold buffers at global route against
+  217, so the range was kept.
+- The shorter chain order raised the hold buffers on scan shift from 59 on 21 links (run 11) to 187 on 107 links.
+  Every such link joins two clock leaves whose arrivals at FF differ by up to 63 ps, and `make hold-classes` reads
+  that each of them would keep 8 ps or more without that skew. The leaf order weighs distance only, not the skew
+  between leaves.
 - The repair stage routes every wire again after a repair that changes cells, which takes as long as the first
   detailed route (about 40 minutes with 8 threads). Its setup repair keeps buffering, which stopped with RSZ-0074 at a
   40 ps setup margin in a trial on run 9's database. No trial upsized a driver; the resizes were threshold-voltage
   swaps.
-- Hold at FF is +3.8 ps, where the routed repair margin is 5 ps; routing the block again after the repair moved it.
+- Hold at FF is +4.1 ps, where the routed repair margin is 5 ps, because routing the block again after the repair
+  moved it.
 - Mutant survivor 0 (a register-file guard that only a core reset shorter than the specified minimum could reach)
   rests on analysis and simulation probes, not on a proof.
 - The bench cannot see at the pins the cycle of a register access or of an error bit's set, so the write-1-to-clear
