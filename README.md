@@ -13,9 +13,9 @@ pipes (`NUM_PIPES = 3`).
 The picture is the routed block of run 13, drawn by the flow and reduced by `make picture`. Release 1.1 is run 13,
 `make signoff` with 8 threads on a clean clone of 25e2d6b with `build/` empty. It ended **SIGNOFF PASS** (28 checks
 passed, 6 not applicable) in 3 hours and 22 minutes, and every project check after it passed, the release targets
-included. Later commits change documents only. Release 1.0 is run 9 at commit eb05503. A `make signoff` with 8
-threads on a clean checkout of 8b4955b, which carries that flow, ended `SIGNOFF PASS` in 131 minutes with every
-project check passed.
+included. Later commits change only documents, run records and the pending list. Release 1.0 is run 9 at commit
+eb05503. A `make signoff` with 8 threads on a clean checkout of 8b4955b, which carries that flow, ended `SIGNOFF
+PASS` in 131 minutes with every project check passed.
 
 ## Targets and results
 
