@@ -54,9 +54,19 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_MEMORY_MAX_BITS = 8192
 
-# Floorplan
+# Pipe count and outline
+# Each outline is twice as tall as wide and sized for 48% utilization at the start of placement.
+GAVLE_PIPES ?= 3
+ifeq ($(GAVLE_PIPES),4)
+export VERILOG_DEFINES = -D GAVLE_NUM_PIPES=4
+export DIE_AREA = 0 0 168.75 337.5
+export CORE_AREA = 2.16 2.16 166.59 335.34
+else
 export DIE_AREA = 0 0 159.03 318.06
 export CORE_AREA = 2.16 2.16 156.87 315.9
+endif
+
+# Floorplan
 export FOOTPRINT_TCL = $(GAVLE_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(GAVLE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(GAVLE_ROOT)/flow/macro_place.tcl

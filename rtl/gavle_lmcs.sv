@@ -1,7 +1,12 @@
 // Gavle-LMCS top level
 
+// Pipe count of the build, 3 unless the configuration sets it
+`ifndef GAVLE_NUM_PIPES
+`define GAVLE_NUM_PIPES 3
+`endif
+
 module gavle_lmcs #(
-  parameter int NUM_PIPES = 3
+  parameter int NUM_PIPES = `GAVLE_NUM_PIPES
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
