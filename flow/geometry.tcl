@@ -10,6 +10,9 @@ namespace eval ::geometry {
   variable row_halo 1.08
   variable stack_gap 0.96
   variable shared_band_weight 1.7
+  variable bump_pitch 40.0
+  variable bump_start 20.0
+  variable bump_reach 34.0
 }
 
 proc ::geometry::um { value } {
@@ -69,7 +72,96 @@ proc ::geometry::snap_row { y } {
   return [expr { $y0 + round(($y - $y0) / 0.27) * 0.27 }]
 }
 
+# Slot corners: west flush with the core, centre, east flush with the core
+proc ::geometry::slot_x { } {
+  lassign [core] x0 y0 x1 y1
+  set tile_width [lindex [alf_tile] 0]
+  return [list $x0 [expr { $x0 + round(($x1 - $x0 - $tile_width) / 2 / 0.054) * 0.054 }] [expr { $x1 - $tile_width }]]
+}
+
+# Macro centres of one row whose span starts at y0, the LMCS stack in the west slot of row 1
+proc ::geometry::row_macro_centres { row y0 } {
+  variable channel_width
+  variable row_halo
+  variable stack_gap
+  lassign [master_size fakeram_256x64] alf_width alf_height
+  lassign [master_size fakeram7_128x64] lmcs_width lmcs_height
+  set y [snap_row [expr { $y0 + $row_halo }]]
+  set centres {}
+  set column 0
+  foreach x [slot_x] {
+    if { $row == 1 && $column == 0 } {
+      foreach level {0 1} {
+        set centre_y [expr { $y + $level * ($lmcs_height + $stack_gap) + $lmcs_height / 2 }]
+        lappend centres [list [expr { $x + $lmcs_width / 2 }] $centre_y]
+        lappend centres [list [expr { $x + 1.5 * $lmcs_width + $channel_width }] $centre_y]
+      }
+    } else {
+      lappend centres [list [expr { $x + $alf_width / 2 }] [expr { $y + $alf_height / 2 }]]
+      lappend centres [list [expr { $x + 1.5 * $alf_width + $channel_width }] [expr { $y + $alf_height / 2 }]]
+    }
+    incr column
+  }
+  return $centres
+}
+
+# Distance from a point to the nearest bump of each rail, the larger of the two
+# The bumps sit on a 40 um checkerboard from 20 um off the die's lower-left corner, VDD where the row and column
+# numbers add up to an even number, as scripts/power_sources.tcl places them.
+proc ::geometry::bump_distance { x y } {
+  variable bump_pitch
+  variable bump_start
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+  set nearest [dict create VDD 1e9 VSS 1e9]
+  for { set column 0 } { $bump_start + $column * $bump_pitch < $width } { incr column } {
+    for { set row 0 } { $bump_start + $row * $bump_pitch < $height } { incr row } {
+      set rail [expr { ($row + $column) % 2 == 0 ? "VDD" : "VSS" }]
+      set distance [expr { hypot($bump_start + $column * $bump_pitch - $x, $bump_start + $row * $bump_pitch - $y) }]
+      if { $distance < [dict get $nearest $rail] } {
+        dict set nearest $rail $distance
+      }
+    }
+  }
+  return [expr { max([dict get $nearest VDD], [dict get $nearest VSS]) }]
+}
+
+proc ::geometry::row_bump_distance { row y0 } {
+  set worst 0.0
+  foreach centre [row_macro_centres $row $y0] {
+    set worst [expr { max($worst, [bump_distance {*}$centre]) }]
+  }
+  return $worst
+}
+
+# Move a row by the smallest step that brings every macro within reach of a bump of each rail
+# Without a step that does, the row takes the one with the nearest worst macro. The search stays within 10 um,
+# so that no band loses more than a quarter of its height.
+proc ::geometry::row_shift { row y0 } {
+  variable bump_reach
+  set best_shift 0.0
+  set best_distance [row_bump_distance $row $y0]
+  for { set step 0 } { $step <= 37 && $best_distance > $bump_reach } { incr step } {
+    foreach shift [list [expr { $step * 0.27 }] [expr { -$step * 0.27 }]] {
+      set distance [row_bump_distance $row [expr { $y0 + $shift }]]
+      if { $distance < $best_distance - 1e-6 } {
+        set best_distance $distance
+        set best_shift $shift
+      }
+      if { $distance <= $bump_reach } {
+        set best_shift $shift
+        set best_distance $distance
+        break
+      }
+    }
+  }
+  return $best_shift
+}
+
 # Band and row spans, north first: {band y0 y1} and {row y0 y1}
+# From 4 pipes on, each macro row then moves against the fixed bump grid, and the bands beside it follow. Release
+# 1.1's rows stay where the band heights put them.
 proc ::geometry::spans { } {
   variable shared_band_weight
   lassign [core] x0 y0 x1 y1
@@ -94,7 +186,28 @@ proc ::geometry::spans { } {
       set top $bottom
     }
   }
-  return $spans
+  if { $bands < 4 } {
+    return $spans
+  }
+
+  # Shift each row, and the bands above and below it, by the row's bump step
+  set shifted {}
+  set row 0
+  foreach span $spans {
+    lassign $span kind bottom top
+    if { $kind eq "row" } {
+      set shift [row_shift $row $bottom]
+      lset shifted end 1 [expr { $bottom + $shift + $row_height }]
+      lappend shifted [list row [expr { $bottom + $shift }] [expr { $top + $shift }]]
+      set pending_top [expr { $bottom + $shift }]
+      incr row
+    } elseif { [info exists pending_top] } {
+      lappend shifted [list band $bottom $pending_top]
+    } else {
+      lappend shifted $span
+    }
+  }
+  return $shifted
 }
 
 proc ::geometry::band_of_pipe { pipe } {

@@ -50,12 +50,8 @@ proc place_pair { west east x y } {
   puts "macro_place: [$west getName] MY and [$east getName] R0 at ($x, $y)"
 }
 
-# Slot corners: west flush with the core, centre, east flush with the core
-lassign [geometry::core] core_x0 core_y0 core_x1 core_y1
-set tile_width [lindex [geometry::alf_tile] 0]
-set slot_x [list $core_x0 \
-  [expr { $core_x0 + round(($core_x1 - $core_x0 - $tile_width) / 2 / 0.054) * 0.054 }] \
-  [expr { $core_x1 - $tile_width }]]
+# Slot corners
+set slot_x [geometry::slot_x]
 
 # Fill the slots row by row from the north; the LMCS tiles take the middle row's west slot
 set slots {

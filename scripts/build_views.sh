@@ -4,8 +4,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/asap7/gavle_lmcs/base
-objects=build/flow/objects/asap7/gavle_lmcs/base
+results="${RESULTS:-build/flow/results/asap7/gavle_lmcs/base}"
+objects="${OBJECTS:-build/flow/objects/asap7/gavle_lmcs/base}"
 signoff_out="${SIGNOFF_OUT:-build/signoff/gavle_lmcs}"
 handoff="${HANDOFF:-build/handoff}"
 work="${VIEWS_WORK:-build/views}"
