@@ -112,18 +112,20 @@ check:
 	CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Placed cells against the plan, and the pipe count
+# Placed cells against the configuration's plan, and its pipe count
+SIZE_DB ?= $(RESULTS)/3_place.odb
 size-check:
-	CHECK_STAGE=size CHECK_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=size CHECK_PIPES=$(PIPES) CHECK_DB=$(SIZE_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Cells by unit in the netlist and in the placed and routed databases
-UNIT_COUNT := $(BUILD)/unit_count
+UNIT_COUNT := $(BUILD)/unit_count$(if $(filter 3,$(PIPES)),,_$(VARIANT))
 unit-count:
 	mkdir -p $(UNIT_COUNT)
 	for stage in 3_place 6_final; do \
 		UNIT_MAP_DB=$(RESULTS)/$$stage.odb UNIT_MAP_OUT=$(UNIT_COUNT)/$$stage.txt $(OPENROAD) scripts/unit_map.tcl || exit 1; \
 	done
-	python3 scripts/unit_count.py $(RESULTS)/1_2_yosys.v placed=$(UNIT_COUNT)/3_place.txt routed=$(UNIT_COUNT)/6_final.txt
+	python3 scripts/unit_count.py --pipes $(PIPES) $(RESULTS)/1_2_yosys.v \
+		placed=$(UNIT_COUNT)/3_place.txt routed=$(UNIT_COUNT)/6_final.txt
 
 # Hold buffers, and those ahead of SRAM inputs
 hold-buffers:

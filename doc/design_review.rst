@@ -156,3 +156,68 @@ Second set of cases
      - Each early start discards the next table that arrives and
        releases its version before ``rec_pic_ready`` rises again.
      - bench ``pictures`` and ``meetings``
+
+Four-pipe derivative
+--------------------
+
+The plan for ``gavle_lmcs_p4``, the same design at four pipes on an
+outline of its own, was reviewed in the same way. Bench runs of the
+derivative are named as in ``design_p4.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Extra read stages to the fourth band would break the read port's
+       fixed latency (a word at grant + 5, long-picture words at take +
+       7), the descriptor take cycle and the version manager's hand-off
+       cycles, which the bench checks.
+     - high
+     - No latency changes. The read port's response registers and the
+       ROM are placed by distance to all four fetch units, or the far band
+       gets a copy of a register, never a stage.
+     - bench ``p4_streams`` and ``p4_long_picture``; read-port,
+       descriptor and version-manager paths to pipe 3 at the first
+       placement (runs/derivative_p4.rst)
+   * - DR-15
+     - The case generator rewrote the bench's size package and wrote
+       under the 3-pipe run names, so the 4-pipe cases would overwrite
+       the 3-pipe bench's.
+     - medium
+     - The generator takes the pipe count and output folder as arguments
+       and writes nothing under tb/. The derivative has its own run names,
+       case folders and size package.
+     - both benches from one checkout, and ``signoff lock``, in CI
+   * - DR-16
+     - Moving a macro row against the fixed 40 um bump grid puts an LMCS
+       macro about 40 um from its bump while a fourth pipe's current
+       flows through the same 16 feed points per rail.
+     - medium
+     - From 4 pipes on, each macro row moves against the bump grid until
+       no macro centre lies farther than 34 um from the nearest bump of
+       either rail, as in release 1.1's LMCS stack.
+     - IR estimate on the first floorplan, and sign-off's ``ir`` in the
+       first full pass (runs/derivative_p4.rst)
+   * - DR-17
+     - ``make size-check`` held every configuration to the 3-pipe plan
+       and to the pipe count nearest 50,000 placed cells, so it would
+       fail at 4 pipes by design.
+     - low
+     - The check reads the plan and pipe count of the configuration it
+       checks. The derivative's count of 4 follows requirement 1.
+     - ``make size-check`` for both configurations, and on a damaged count
+   * - DR-18
+     - The derivative's outline was to be locked before any 4-pipe
+       netlist had been measured, and an outline goal that is wrong
+       cannot be corrected later.
+     - low
+     - Taken in part. The outline is sized from the first scan-inserted
+       4-pipe netlist, and the die-area goal follows that measured
+       outline.
+     - floorplan check script; the outline in runs/derivative_p4.rst

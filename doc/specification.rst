@@ -860,9 +860,10 @@ the mean arrival, the flow adds 4,029 cells after placement in run 13
 (2,293 hold buffers), and the routed block has 74,550 cells. Scan insertion swaps each of the 13,887 flip-flops for a scan
 flip-flop one for one and adds no cell.
 
-``make size-check`` holds the placed count to 70,000 within 1,000 cells
-and prints the requirements' figure beside it. Runs 5, 6 and 7 placed
-70,118, 70,133 and 70,012 cells, a spread of 121 over two RTL versions
+``make size-check`` holds the placed count to the plan of the
+configuration that ``PIPES`` selects, 70,000 within 1,000 cells at 3
+pipes, and prints the requirements' figure beside it. Runs 5, 6 and 7
+placed 70,118, 70,133 and 70,012 cells, a spread of 121 over two RTL versions
 and two versions of the placement scripts, and 1,000 is about eight
 times that. It also leaves room for a quarter of the placement's repair
 buffers to come or go with a different placement. A change beyond it
@@ -913,6 +914,52 @@ carried through placement, clock tree, routing and sign-off, so its
 placed count and timing are unknown, and run 7 closed with +0.9 ps of
 setup slack and +1.6 ps of hold slack. Both changes need a new full run,
 and the plan is then derived again from its counts.
+
+The four-pipe derivative ``gavle_lmcs_p4`` has a plan of its own. Its
+count of 4 is the requirements' planned count, one pipe for each picture
+in flight, so the nearest-size rule, which would choose 3, does not
+apply to it. The first synthesis at 4 pipes gave 86,822 cells (run
+synth-4). The plan comes from the counts by unit of the first placement
+at 4 pipes (run 14), 4 x 16,233 cells a pipe, 16,262 shared and 7,535
+port buffers, repair buffers and tie cells, 88,730 in all. The shared
+units are 810 cells larger than in run 13, mostly in the version
+manager, which holds 5 versions and 4 bindings. The plan is stated as
+88,700 within 1,300 cells, about the same share of the plan as the
+3-pipe tolerance. Scaled by the flip-flop count from run 13's additions
+after placement, the routed block comes to about 94,000 cells. The
+tolerance catches the loss of any lane, LMCS table or fetch unit, and of
+every shared unit other than the register block. The smallest of these
+is the fixed-filter ROM, and a copy of run 14's placement without it
+(1,678 cells with its repair buffers and tie cells) read 87,052 cells,
+1.9% under the plan. As at 3 pipes, the loss of a picture control or of
+the register block is not caught. The plan is 77% over the requirements'
+estimate of about 50,000, which was made for 4 pipes, where the 3-pipe
+block is 41% over it. You check the derivative with
+``make PIPES=4 size-check`` and count its units with
+``make PIPES=4 unit-count``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 16 16 20
+
+   * - Configuration
+     - Pipes
+     - Count set by
+     - Plan at the start of placement
+     - Placed cells
+     - Routed cells
+   * - ``gavle_lmcs`` (release 1.1)
+     - 3
+     - Nearest-size rule
+     - 70,000 within 1,000
+     - 70,521 (run 13), +41% from the estimate
+     - about 80,000 planned, 74,550 (run 13)
+   * - ``gavle_lmcs_p4``
+     - 4
+     - The requirements' planned count
+     - 88,700 within 1,300
+     - 88,730 (run 14), +77% from the estimate
+     - about 94,000 planned
 
 Floorplan
 ---------
@@ -1146,3 +1193,64 @@ later than the mean by more than half of the next buffer, because an
 SRAM is no sink of the mean and its 50 ps hold time is better met with
 an early clock. The constraints are read after these steps, so the port
 budgets count from the final tree.
+Four-pipe derivative
+--------------------
+
+The derivative ``gavle_lmcs_p4`` is the same RTL at the requirements'
+planned count of four pipes, one for each picture in flight. The define
+``GAVLE_NUM_PIPES`` sets the default of ``NUM_PIPES``. Its design
+description (``design_p4.json``) sets it to 4 for the bench, the
+synthesis and sign-off, and ``make PIPES=4`` sets it for the flow, which
+builds in its own flow variant (``p4``). Without the define the default
+stays 3, and the 3-pipe netlist is equal to release 1.1's. The top module
+keeps its name and its ports, 4 pipes wide. Each identifier keeps 5
+versions, which fills the store as the requirements size it (ALF 170 of
+256 words, LMCS 85 of 128), and the configuration register reads 4 pipes
+and 5 versions. Every latency of the interface specification is
+unchanged, the read port's four cycles, the descriptor take cycle and the
+version manager's hand-off cycles included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 3 pipes (release 1.1)
+     - 4 pipes
+   * - Die
+     - 159.03 x 318.06 um, 50,581 um2
+     - 167.94 x 335.88 um, 56,408 um2
+   * - Core
+     - 154.71 x 313.74 um, 48,539 um2
+     - 163.62 x 331.56 um, 54,250 um2
+   * - Utilization at the floorplan
+     - 48.1%
+     - 48.1% (13,406 um2 of cells, 12,680 um2 of macros)
+   * - Bands, north to south
+     - 81.6, 48.0 and 48.0 um
+     - 69.7, 35.8, 40.4 and 46.8 um
+   * - Pins
+     - 1,091
+     - 1,393
+   * - Feed points
+     - 16 bumps a rail
+     - 16 bumps a rail
+
+The outline is sized from the derivative's own scan-inserted netlist
+for 48% utilization at the start of placement. The first floorplan, on a
+168.75 x 337.5 um die, measured 13,407 um2 of cells after the scan
+flip-flop swap, and the die above gives 48.1% with it. It is twice as
+tall as wide, so a die-area goal for the derivative follows from these
+figures.
+
+The four bands lie as at 3 pipes, with a fourth band under the southern
+macro row. The band heights follow the same weights, 1.7 for the
+northern band and 1 for each other, and each macro row then moves by the
+smallest step of 0.27 um that puts every macro centre within 34 um of
+the nearest bump of each rail (``flow/geometry.tcl``). Release 1.1's LMCS
+stack, where its drop is worst, lies 33.9 um from its bumps. At 4 pipes
+the northern row stays where the weights put it, and the middle and
+southern rows move 5.1 and 5.7 um north, where their worst macros would
+otherwise lie 38.9 and 38.8 um from a bump. The LMCS stack keeps the west
+slot of the middle row, 33.9 um from its bumps. The rule applies only
+from 4 pipes on, so release 1.1's floorplan is unchanged.

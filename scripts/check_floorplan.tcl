@@ -433,13 +433,35 @@ proc check_flavours { } {
     $share $cells [dict get $counts R] [dict get $counts L]]
 }
 
-# Placed cells against the plan, beside the requirements' estimate, and the pipe count
-# The plan is 70,000 cells at the start of placement with 3 pipes, from run 7's counts by unit. The tolerance of
-# 1,000 cells is eight times the spread of runs 5 to 7, and still catches the loss of any lane, LMCS table or fetch
-# unit. Taps, fill, decaps and macros are not counted.
-proc check_size { } {
-  set plan 70000
-  set tolerance 1000
+# Placed cells against the configuration's plan, beside the requirements' estimate, and the pipe count
+# Taps, fill, decaps and macros are not counted.
+proc check_size { root } {
+  if { ![info exists ::env(CHECK_PIPES)] } {
+    utl::error FLW 987 "check_size: CHECK_PIPES does not give the configuration's pipe count"
+  }
+  set configured $::env(CHECK_PIPES)
+
+  # Read the configuration's plan
+  set row {}
+  set file [open $root/scripts/size_plan.txt]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    if { ![regexp {^\s*(\d+)\s+\d+\s+\d+\s+(?:nearest|planned)\s*$} $line -> count] } {
+      utl::error FLW 985 "check_size: cannot read '$line' in scripts/size_plan.txt"
+    }
+    if { $count == $configured } {
+      set row $line
+    }
+  }
+  close $file
+  if { $row eq {} } {
+    utl::error FLW 986 "check_size: scripts/size_plan.txt has no plan for $configured pipes"
+  }
+  lassign $row count plan tolerance rule
+
+  # Count the placed cells
   set estimate 50000
   set cells 0
   set physical 0
@@ -456,12 +478,13 @@ proc check_size { } {
   }
   set pipes [geometry::pipe_count]
   verdict placed_cells [expr { abs($cells - $plan) <= $tolerance }] \
-    [format "%d placed cells (%d taps and fill not counted), plan %d +- %d at 3 pipes, %+.1f%% from the plan;\
+    [format "%d placed cells (%d taps and fill not counted), plan %d +- %d at %d pipes, %+.1f%% from the plan;\
       requirements' estimate about %d, %+.0f%% from it" \
-      $cells $physical $plan $tolerance [expr { 100.0 * ($cells - $plan) / $plan }] \
+      $cells $physical $plan $tolerance $configured [expr { 100.0 * ($cells - $plan) / $plan }] \
       $estimate [expr { 100.0 * ($cells - $estimate) / $estimate }]]
 
-  # Each pipe adds about 17,000 placed cells, so every accepted count lies above the estimate
+  # Find the accepted count nearest the estimate
+  # Each pipe adds about 17,000 placed cells, so every accepted count lies above the estimate.
   set nearest 3
   foreach count {3 4 5} {
     set at_count [expr { $cells + ($count - $pipes) * 17000 }]
@@ -470,8 +493,16 @@ proc check_size { } {
       set nearest $count
     }
   }
-  verdict pipes [expr { $pipes == 3 && $nearest == 3 }] \
-    "NUM_PIPES is $pipes, the plan is for 3, and $nearest of the accepted 3 to 5 comes nearest about $estimate"
+
+  # Judge the count by the plan's rule
+  if { $rule eq "nearest" } {
+    verdict pipes [expr { $pipes == $configured && $nearest == $configured }] \
+      "NUM_PIPES is $pipes, the plan is for $configured, and $nearest of the accepted 3 to 5 comes nearest about $estimate"
+  } else {
+    verdict pipes [expr { $pipes == $configured }] \
+      "NUM_PIPES is $pipes, the plan is for $configured, the requirements' planned count of one pipe for each\
+        picture in flight ($nearest of the accepted 3 to 5 would come nearest about $estimate)"
+  }
 }
 
 # Read the flow's settings
@@ -493,7 +524,7 @@ if { $stage eq "floorplan" } {
   check_utilization
   check_outline
 } elseif { $stage eq "size" } {
-  check_size
+  check_size $root
 } else {
   check_macros
   check_keep_outs [dict get $settings MACRO_ROWS_HALO_X]

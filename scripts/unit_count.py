@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import pathlib
 import re
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
@@ -211,6 +212,20 @@ def added_category(name, master):
     return "repair buffers"
 
 
+# Read the size plan of one pipe count: placed cells, tolerance, and what sets the count
+def size_plan(pipes):
+    path = pathlib.Path(__file__).resolve().parent / "size_plan.txt"
+    for line in open(path):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = re.match(r"^\s*(\d+)\s+(\d+)\s+(\d+)\s+(nearest|planned)\s*$", line)
+        if not fields:
+            raise SystemExit(f"unit_count: FAIL cannot read '{line.strip()}' in {path}")
+        if int(fields.group(1)) == pipes:
+            return int(fields.group(2)), int(fields.group(3))
+    raise SystemExit(f"unit_count: FAIL {path} has no plan for {pipes} pipes")
+
+
 def count_database(instances, cells):
     units = collections.Counter()
     added = collections.Counter()
@@ -239,10 +254,15 @@ def main():
     parser.add_argument("--pipes", type=int, default=3)
     arguments = parser.parse_args()
     pipes = arguments.pipes
+    plan, tolerance = size_plan(pipes)
 
     # Count the netlist by unit
     print(f"unit_count: reading {arguments.netlist}")
     cells = netlist_cells(read_netlist(arguments.netlist), "gavle_lmcs")
+    numbers = {re.match(r"g_pipe\[(\d+)\]", path).group(1) for path in cells if path.startswith("g_pipe[")}
+    if len(numbers) != pipes:
+        print(f"unit_count: FAIL the netlist has {len(numbers)} pipes, the count was given as {pipes}")
+        return 1
     logic = {path: entry for path, entry in cells.items() if not entry[0].startswith("fakeram")}
     counts = collections.Counter(unit for kind, unit, pins in logic.values())
     flops = collections.Counter(unit for kind, unit, pins in logic.values() if FLOP.match(kind))
@@ -286,6 +306,13 @@ def main():
             places = ", ".join(f"{where} {count}" for (kind, where), count in
                                sorted(added_in.items(), key=lambda item: -item[1]) if kind == category)
             print(f"unit_count: {stage}, added {category}: {number} ({places})")
+
+    # Placed count against the plan
+    for stage, units, added, added_in in stages:
+        if stage == "placed":
+            placed = sum(units.values()) + sum(added.values())
+            print(f"unit_count: placed, {placed} cells, plan {plan} +- {tolerance} at {pipes} pipes, "
+                  f"{100.0 * (placed - plan) / plan:+.1f}% from the plan")
     return 0
 
 

@@ -1,6 +1,7 @@
 # Placed design without one luma lane, for the size check
 
 # Remove every cell of pipe 2's second luma lane, as if synthesis had dropped it
+# Pipe 2 exists in every accepted configuration, so the same damage serves 3 and 4 pipes.
 set source build/flow/results/asap7/gavle_lmcs/base/3_place.odb
 if { [info exists ::env(DAMAGE_SOURCE)] } {
   set source $::env(DAMAGE_SOURCE)
@@ -18,5 +19,11 @@ if { $removed == 0 } {
 }
 puts "damage: $removed cells of g_pipe\[2\].u_pipe/luma\[1\].lane removed from $source"
 
-file mkdir build/ci
-write_db build/ci/size_damaged.odb
+# Write the copy
+set target build/ci/size_damaged.odb
+if { [info exists ::env(DAMAGE_TARGET)] } {
+  set target $::env(DAMAGE_TARGET)
+}
+file mkdir [file dirname $target]
+write_db $target
+puts "damage: wrote $target"
