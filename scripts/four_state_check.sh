@@ -35,14 +35,15 @@ mapfile -t models < <(ls tb/models/*.v)
 [ "${#models[@]}" -gt 0 ] || fail "no macro models found"
 bench=tests/four_state/gavle_four_state_tb.sv
 
-# Size the bench to the top's default pipe count
-pipes=$(sed -n 's/^ *parameter int NUM_PIPES = \([0-9]*\).*/\1/p' rtl/gavle_lmcs.sv)
-[ -n "$pipes" ] || fail "no NUM_PIPES default found in rtl/gavle_lmcs.sv"
+# Size the top and the bench to the configuration's pipe count, 3 for release 1.1 and 4 for the derivative
+pipes=${PIPES:-3}
+[[ "$pipes" =~ ^[3-5]$ ]] || fail "PIPES is '$pipes', and the accepted pipe counts are 3 to 5"
 
 # Compile, passing extra arguments such as -DFOUR_STATE_UNDRIVEN on to iverilog
 echo "four_state_check: compiling ${#packages[@]} packages, ${#modules[@]} modules, ${#models[@]} models, $pipes pipes"
 set +e
-iverilog -g2012 -gsupported-assertions -o "$out/sim.vvp" -s gavle_four_state_tb -Pgavle_four_state_tb.P="$pipes" "$@" \
+iverilog -g2012 -gsupported-assertions -o "$out/sim.vvp" -s gavle_four_state_tb -DGAVLE_NUM_PIPES="$pipes" \
+  -Pgavle_four_state_tb.P="$pipes" "$@" \
   "$out/kit_clock_gate.v" "${models[@]}" "${packages[@]}" "${modules[@]}" "$bench" > "$out/compile.log" 2>&1
 status=$?
 set -e

@@ -143,7 +143,7 @@ and Debian's `rumur` for `make model` (the model script installs it where it is 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: bench with coverage and mutants, four-state check, release target check on crafted inputs, platform cut, flow through placement, feed points, target check and their failures on damaged copies, early sign-off |
+| `.ci/run` | the test command: bench with coverage and mutants at 3 and 4 pipes, the bench cases against their generator, four-state check at 3 and 4 pipes, release target check on crafted inputs, platform cut, flow through placement, feed points, target check and their failures on damaged copies, early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models of the version protocol |
 | `make place` | platform cut, synthesis, floorplan, grid, scan, placement and the constraint check of both modes |
@@ -157,6 +157,6 @@ and Debian's `rumur` for `make model` (the model script installs it where it is 
 | `make ir-bumps` | the drop with one feed point per bump |
 | `make views`, `make picture` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (GDS layers, the abstract and its damaged copies, the latest and earliest timing models against the routed block), and the README's picture |
 | `python3 model/test_model.py` | the reference model's self-test |
-| `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
+| `python3 tests/gen_cases.py` | regenerates the bench's cases from the model for 3 pipes, and with `--pipes 4 --prefix p4_` the four-pipe derivative's `p4_` runs and its size package |
 
 Build outputs go to `build/`, which you can point at a cache folder with a link. Nothing in `build/` is committed.
