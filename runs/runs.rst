@@ -461,6 +461,33 @@ without macros. A dash means that the stage did not produce the figure.
      - 0
      - -
      - 11,489 (74,737 cells)
+   * - run 14
+     - 4 pipes (``gavle_lmcs_p4``), 1e5d413 and c8daa0e, first pass of the derivative (``derivative_p4``)
+     - synthesis, 86,797 cells; first floorplan on a 168.75 x 337.5 um estimate, 47.6%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,541
+   * - run 14
+     - same, die 167.94 x 335.88 um
+     - floorplan (48.1%), IR estimate 3.83% VDD and 3.42% VSS, placement (88,730 cells)
+     - -12.2
+     - -12.2
+     - -
+     - -
+     - -
+     - 13,523
+   * - run 14
+     - same
+     - clock tree (2,654 hold buffers) and global route (177 more), worst setup at a table clock gate's enable from ``rec_pic_start[3]``
+     - -33.8
+     - -33.8
+     - +8.0
+     - 0
+     - -
+     - -
 
 Records
 -------
@@ -477,3 +504,4 @@ Records
    handoff_views
    closure
    hold_recovery
+   derivative_p4

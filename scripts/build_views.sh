@@ -62,8 +62,8 @@ VIEWS_DB="$results/6_final.odb" VIEWS_RAW_LEF="$work/raw.lef" \
 python3 scripts/views_abstract.py "$work/raw.lef" "$handoff/gavle_lmcs.lef" --site-lef "$SC_LEF"
 
 # Check the abstract against the netlist, the die and the pin plan
-die=$(sed -n 's/^export DIE_AREA = 0 0 //p' flow/config.mk)
-[ -n "$die" ] || fail "no DIE_AREA from the origin in flow/config.mk"
+die=$(echo "$DIE_AREA" | sed -n 's/^0 0 \([0-9.]*\) \([0-9.]*\)$/\1 \2/p')
+[ -n "$die" ] || fail "no DIE_AREA from the origin in $objects/vars.sh"
 check_abstract() {
   # shellcheck disable=SC2086
   "$python_exe" scripts/check_abstract.py "$1" --netlist "$results/6_final.v" --die $die --site-lef "$SC_LEF"

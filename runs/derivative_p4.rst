@@ -1,0 +1,265 @@
+Four-pipe derivative, first pass (run 14)
+=========================================
+
+Run 14 builds ``gavle_lmcs_p4``, the frozen RTL at four pipes, from
+synthesis to sign-off in its own flow variant (``make PIPES=4``), with
+8 threads. The flow files are those of commit c8daa0e, which later
+commits leave unchanged. Release 1.1 (run 13) is the reference for every
+comparison below.
+
+The 3-pipe netlist
+------------------
+
+The define ``GAVLE_NUM_PIPES`` now gives the default of ``NUM_PIPES``.
+To show that the 3-pipe design did not move, ``make synth`` ran on a
+clean clone of main with the define change and no other, and its
+``1_2_yosys.v`` was compared as text with run 13's. The two files differ
+only in the 12,472 ``(* src = ... *)`` attribute lines, which carry the
+clone's path and the new line numbers of ``rtl/gavle_lmcs.sv``. With
+those lines removed, the two netlists are byte for byte equal (448,264
+lines)::
+
+   grep -v '^ *(\* src = ' 1_2_yosys.v > nosrc.v    # for each netlist
+   cmp clone/nosrc.v run13/nosrc.v                   # no output, status 0
+
+The floorplan of that clone, with the new bump rule in
+``flow/geometry.tcl``, wrote a DEF equal to run 13's ``2_floorplan.odb``
+byte for byte, since the rule applies only from 4 pipes on.
+
+Outline
+-------
+
+The first floorplan used an estimated die of 168.75 x 337.5 um. After
+the scan flip-flop swap it held 13,407 um2 of cells and 12,680 um2 of
+macros, 47.6% of its core. A core of 54,350 um2 gives 48%, and the die
+that comes nearest on the 0.27 um row grid, twice as tall as wide, is
+167.94 x 335.88 um::
+
+   check_floorplan: PASS utilization: 48.1% of 54250 um2 (cells 13406, macros 12680), target 48 +- 2
+   check_floorplan: PASS outline: die 167.94 x 335.88 um, height 2.000 times the width
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Release 1.1 (3 pipes)
+     - Run 14 (4 pipes)
+   * - Die
+     - 159.03 x 318.06 um, 50,581 um2
+     - 167.94 x 335.88 um, 56,408 um2
+   * - Core
+     - 154.71 x 313.74 um, 48,539 um2
+     - 163.62 x 331.56 um, 54,250 um2
+   * - Bumps
+     - 4 columns, 8 rows, 16 a rail
+     - 4 columns, 8 rows, 16 a rail
+
+A die-area goal for the derivative would follow from 56,408 um2, as the
+3-pipe goal of 50,600 um2 followed from 50,581 um2.
+
+Macro rows and bumps
+--------------------
+
+With the band weights alone, the middle and southern macro rows would
+have put their worst macros 38.9 and 38.8 um from the nearest bump of
+one rail, against 33.9 um for release 1.1's LMCS stack, where its drop is
+worst. From 4 pipes on, ``geometry::row_shift`` moves each row by the
+smallest step that brings every macro centre within 34 um of a bump of
+each rail. The middle row moved 5.13 um north and the southern row
+5.67 um, and the bands between them follow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Span
+     - From (um)
+     - To (um)
+     - Height (um)
+     - Worst macro to bump (um)
+   * - band 0 (pipe 0, shared)
+     - 264.06
+     - 333.72
+     - 69.66
+     -
+   * - row 0
+     - 217.74
+     - 264.06
+     - 46.32
+     - 26.7
+   * - band 1
+     - 181.98
+     - 217.74
+     - 35.76
+     -
+   * - row 1 (LMCS stack west)
+     - 135.66
+     - 181.98
+     - 46.32
+     - 33.9
+   * - band 2
+     - 95.31
+     - 135.66
+     - 40.35
+     -
+   * - row 2
+     - 48.99
+     - 95.31
+     - 46.32
+     - 33.9
+   * - band 3
+     - 2.16
+     - 48.99
+     - 46.83
+     -
+
+IR estimate on the floorplan
+----------------------------
+
+``make PIPES=4 ir-estimate`` ran ``scripts/ir_estimate.tcl`` on the
+floorplan, before placement. The script spreads and legalizes the cells
+for the estimate only, reads the typical corner, switches a fifth of the
+inputs each cycle, adds 4 mW to each macro, and feeds each rail at the
+points of the configuration's ``signoff/*.sources.toml``, as sign-off
+does. The same script on release 1.1's floorplan gives the scale:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Floorplan
+     - Power (cells, estimate)
+     - VDD worst drop
+     - VSS worst drop
+   * - Release 1.1, 3 pipes
+     - 75.7 mW
+     - 25.1 mV (3.58%) at LMCS macro 2
+     - 24.5 mV (3.50%) at LMCS macro 0
+   * - Run 14, 4 pipes
+     - 88.3 mW
+     - 26.8 mV (3.83%) at LMCS macro 0, (10.52, 147.46) um
+     - 24.0 mV (3.42%) at LMCS macro 2, (10.52, 169.63) um
+
+Sign-off read release 1.1's routed block at 2.55% on each rail with the
+workload's activity, so the estimate reads about 1.4 times high. Scaled
+so, the derivative's floorplan would come to about 2.7% on VDD, under the
+3% limit with little room. The worst place is the west LMCS stack in both
+configurations, so the LMCS slot stayed where it was.
+
+Placement
+---------
+
+The flow placed 88,730 cells (8,634 taps and fill not counted), within
+the derivative's size plan of 88,700 +- 1,300 (``make PIPES=4
+size-check``), and every placed target held (``make PIPES=4 check``)::
+
+   check_floorplan: PASS pins: 1393 pins by interface and band
+   check_floorplan: PASS chains: 16 chains of 1166 1166 1165 1166 1165 1166 1166 1165 1166 1165 1166 1166 1165 1166 1165 67 flip-flops
+   check_floorplan: PASS straps_M6: 756 of 5248 tracks (14.4%), limit 15%
+   check_floorplan: PASS straps_M7: 484 of 2624 tracks (18.4%), limit 20%
+   check_floorplan: PASS slvt: 13.6% of 97364 cells are SLVT (RVT 74554, LVT 9542), limit 32%
+
+The flow's report after detailed placement read a worst setup slack of
+-12.2 ps at SS, with scan flip-flops, clock gates, the 5% derates and
+30 ps of uncertainty and ideal clocks, on one endpoint (TNS -12.2 ps),
+within 5% of the period. Timed with the functional SDC alone, by group,
+the read-port, descriptor and version-manager paths to and from pipe 3,
+in the band farthest from the shared units, keep more slack than those of
+pipe 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group, worst setup slack at SS (ps)
+     - Pipe 0
+     - Pipe 1
+     - Pipe 2
+     - Pipe 3
+   * - Read port to the pipe
+     - +237.2
+     - +298.5
+     - +269.0
+     - +238.1
+   * - Pipe to the read port
+     - +183.4
+     - +196.1
+     - +262.1
+     - +221.1
+   * - Version manager to the pipe
+     - +355.4
+     - +437.6
+     - +432.0
+     - +398.2
+   * - Pipe to the version manager
+     - +389.0
+     - +293.6
+     - +328.7
+     - +274.5
+   * - Descriptor inputs to the pipe
+     - +114.8
+     - +100.3
+     - +78.4
+     - +99.4
+   * - Pipe to the descriptor outputs
+     - +223.4
+     - +199.0
+     - +187.5
+     - +203.9
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Group
+     - Worst (ps)
+     - Path
+   * - Inputs to registers
+     - -12.2
+     - ``alf_ready[2]`` to ``g_pipe[2].u_fetch/entry_data[0][111]``
+   * - Register to register
+     - +60.5
+     - ``u_read_port/read_address_q[0]`` to the fixed-filter ROM's data register
+   * - Registers to outputs
+     - +90.0
+     - ``g_pipe[3].u_pipe/chroma.stage_valid[7]`` to ``dbk_chroma_valid[3]``
+   * - Fabric clock
+     - +851.0
+     - ``u_ahb_slave.state[0]`` to ``ahb_hreadyout``
+
+The read port's response registers and the ROM were left where global
+placement put them, by wire length to all four fetch units. No register
+was copied and no stage added, so every latency of the interface
+specification stands.
+
+Clock tree and global route
+---------------------------
+
+The clock tree stage removed one root delay buffer from the register
+tree and six ahead of SRAM clock gates, as at 3 pipes, and restitched the
+16 chains by clock leaf (scan links 64.9 mm before, 49.0 mm after). Its
+repair ended with a setup slack of -82.5 ps at SS and a hold slack of
++8.0 ps at FF, with 2,654 hold buffers (run 13: +15.2 ps and +8.0 ps,
+1,662 buffers). Global routing had no overflow, and its repair left one
+endpoint below zero, at -33.8 ps, and added 177 hold buffers::
+
+   final |       0 |     178 |       16 |      3 |    13 |    +0.0% |  -33.772 |   -28763.5 |      -33.8 |     52 | g_pipe\[3\].u_pipe/lmcs_table/active_gate.u_icg/ENA
+   final |       0 |     177 |            0 |    +0.0% |   8.001 |   0.000 | u_reg_file.read_data[28]$_DFF_P_/D
+
+That endpoint is the enable of pipe 3's active-table clock gate, fed from
+``rec_pic_start[3]`` on the west edge. The gate hangs on a leaf of the
+main tree, about 270 ps ahead of the registers behind the gated branches,
+which set the mean arrival that the input budget counts from. So the path
+from the pin to the gate has about 240 ps, and its wire through the band
+takes more. The next failing group is ``alf_ready`` on the east edge to
+pipe 3's fetch buffer (about -35 ps in a placement-parasitics reading of
+the global-route database).
+
+The flow also times the core reset through the test-mode bypass of the
+reset synchronizer against its 1 ns bound, because the flow's SDC frees
+``test_mode`` for repair. Those paths, to every synchronously reset
+register, read down to -60 ps in the same reading. Sign-off holds
+``test_mode`` low in the functional mode, where the reset enters only the
+synchronizer, and times it at 10 ns in shift, so these paths cost only
+repair effort in the flow.

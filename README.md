@@ -6,7 +6,9 @@ scales chroma residuals by the factor that each 64x64 unit's averaged luma selec
 cycle with a fixed latency of 8 cycles. A shared store keeps versioned ALF and LMCS parameters in 20 SRAM macros,
 binds each picture to the versions current at its start, and streams each CTB's ALF filters to the loop filter. The
 block is `gavle_lmcs`, built for ASAP7 with the metal stack cut to M7, at 1.0 GHz (SS, 0.63 V, 100 C), with three
-pipes (`NUM_PIPES = 3`).
+pipes (`NUM_PIPES = 3`). The same RTL with four pipes, the requirements' planned count of one pipe for each picture in
+flight, is the derivative `gavle_lmcs_p4` (`make PIPES=4`), which has been through its first full pass and is not yet
+signed off (see Four-pipe derivative).
 
 ![Routed block of run 13: macros in three rows with pipe bands between them, M7 straps clustered under the bumps](runs/layout.png)
 
@@ -145,13 +147,15 @@ and Debian's `rumur` for `make model` (the model script installs it where it is 
 |---|---|
 | `.ci/run` | the test command: bench with coverage and mutants at 3 and 4 pipes, the bench cases against their generator, four-state check at 3 and 4 pipes, release target check on crafted inputs, platform cut, flow through placement, feed points, target check and their failures on damaged copies, early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make PIPES=4 TARGET` | any target below for the four-pipe derivative `gavle_lmcs_p4`, in flow variant `p4` with its own sign-off configuration, folders and feed points; `make TARGET` alone builds release 1.1 at 3 pipes |
 | `make model` | the two Murphi models of the version protocol |
 | `make place` | platform cut, synthesis, floorplan, grid, scan, placement and the constraint check of both modes |
 | `make check` | the floorplan and scan target check |
 | `make scan-check`, `make gds-check` | scan shift simulation of the final netlist, and the search for shapes above M7 |
 | `make final` | the whole flow to GDS, with the repair stage on the routed database (`make eco`) between detailed routing and the final report |
 | `make signoff` | `make final`, `signoff run signoff/gavle_lmcs.toml --record`, the hand-off views, the IR run with one point per bump, and the project's checks: floorplan and placement targets, placed cells and pipe count, hold buffers and their classes, the release targets, scan shift, GDS layers, four-state |
-| `make size-check`, `make unit-count` | the placed-cell and pipe-count target, and the cell counts by unit |
+| `make size-check`, `make unit-count` | the placed-cell and pipe-count target of the configuration (`scripts/size_plan.txt`), and the cell counts by unit |
+| `make ir-estimate` | the static drop estimate on the floorplan, at sign-off's feed points |
 | `make hold-buffers`, `make hold-classes` | the hold-buffer count, and the buffers by the class of path that they serve |
 | `make release-targets` | hold buffers, routed cells and workload power against release 1.0 |
 | `make ir-bumps` | the drop with one feed point per bump |
