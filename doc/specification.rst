@@ -18,7 +18,9 @@ below, and run 13 routed 74,550. Each pipe sustains 2 luma and 1 chroma
 samples per cycle, so the throughput scales with the pipe count. Each identifier keeps
 ``NUM_PIPES + 1`` versions of its parameters, so that every pipe can hold
 one version while the parser writes a new one. In this document P stands
-for ``NUM_PIPES``.
+for ``NUM_PIPES``. The same RTL at four pipes, the requirements' planned
+count, is the derivative ``gavle_lmcs_p4``, which the section Four-pipe
+derivative describes.
 
 The ports, registers and message formats are given in the interface
 specification, and the rules for the SoC in the integration notes.

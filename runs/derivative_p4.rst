@@ -263,3 +263,117 @@ register, read down to -60 ps in the same reading. Sign-off holds
 ``test_mode`` low in the functional mode, where the reset enters only the
 synchronizer, and times it at 10 ns in shift, so these paths cost only
 repair effort in the flow.
+
+Detailed routing and the repair stage
+-------------------------------------
+
+Detailed routing took 48 minutes with 8 threads and ended without a
+violation (36,368 after the first iteration, against 28,165 in run 13).
+On the routed database, with the flow's extraction, setup read -20.6 ps
+and hold -5.6 ps. The repair stage swapped 28 slew-miss drivers to a
+faster threshold voltage, added 73 cells (19 slew buffers and 54 hold
+buffers) on 153 nets, and routed the whole block again in detail (about
+45 minutes, no violation left)::
+
+   eco: after repair
+   worst slack max -20.8322
+   worst slack min 5.0791
+   eco: after repair slew misses 2, capacitance misses 0
+
+The setup repair could not mend the clock-gate enable of pipe 3's table,
+and the two slew misses stayed.
+
+Sign-off
+--------
+
+``signoff run signoff/gavle_lmcs_p4.toml`` on the routed block, in both
+modes and at SS, TT and FF, took 30 minutes (the whole ``make PIPES=4
+signoff``, from the repair stage on, started at 12:24)::
+
+   SIGNOFF FAIL gavle_lmcs_p4 (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every failing item, by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Class
+     - Items
+     - Figure and cause
+   * - Scan-enable timing in shift
+     - ``slack: setup/shift/SS``
+     - -418 ps, 249 of 53,959 endpoints, from ``scan_en`` to the SE pins
+       of pipe 3's table registers. The fanout limit of 32 in the flow's
+       SDC made ``repair_design`` string the scan-enable net into about
+       60 buffers in series, each driving 25 to 32 loads and the next
+       buffer, which arrive 6.2 ns after the pin. The flow's SDC leaves
+       setup from ``scan_en`` out, since the 1 GHz flow cannot time it at
+       the 10 ns shift period, so nothing repaired the chain. At 3 pipes
+       the same chain was shorter and met it with +470 ps.
+   * - Clock-pin slew
+     - ``clocks: slew/func/TT``, ``slew/shift/TT``
+     - 61.2 ps against 60 ps at ``g_pipe[3].u_pipe/chroma.bypass_s1``,
+       1 of 17,551 clock pins, in the band farthest from the root.
+   * - Data slew
+     - ``electrical: slew/func/SS``, ``slew/shift/SS``
+     - 321.2 and 320.5 ps against 320 ps at the inputs of two long-wire
+       buffers (``wire2800``, ``wire2806``). The repair stage ended with
+       these two misses, since its slew margin of 5% was met on its own
+       extraction.
+   * - Record
+     - ``record``
+     - ``runs/signoff.csv`` holds no figures of the derivative. They are
+       to be recorded at its first run without failures.
+
+Every other check passed: lock, design, bench, coverage, mutants,
+gatesim, size, equivalence, RTL against the final netlist, structure,
+crossings, placement, macros, grid, routing, DRC, LVS, corners,
+parasitics, power, IR, the SDC checks and the goals. signoff/pending
+lists the failing items with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Release 1.1 (run 13)
+     - Run 14
+   * - Setup, functional, SS / TT / FF
+     - +22.8 ps at SS
+     - +0.5 / +127.2 / +195.5 ps
+   * - Setup, shift, SS
+     - +470 ps
+     - -418 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +15.6 / +11.5 / +4.1 ps
+     - +13.8 / +6.1 / +0.5 ps
+   * - Port registers against the mean, SS / TT / FF
+     - 32.9 / 27.4 / 23.5 ps
+     - 39.8 / 35.4 / 31.7 ps (limit 50)
+   * - Clock-pin slew at TT
+     - 40.9 ps
+     - 61.2 ps (limit 60)
+   * - Worst data slew, worst load at SS
+     - 299 ps, 19.6 fF
+     - 321.2 ps (limit 320), 18.6 fF (limit 23.0)
+   * - Static IR drop, 10 um pads
+     - 2.55% and 2.55%
+     - 2.71% VDD (18.9 mV at LMCS macro 0), 2.45% VSS (17.1 mV at LMCS
+       macro 2)
+   * - Power on the workload (TT)
+     - 107.1 mW
+     - 113.4 mW on ``p4_workload``
+   * - Synthesized cells (sign-off's count)
+     - 68,839
+     - 86,797
+   * - Wire length, wire capacitance at SS
+     - 649 mm, 108.6 pF
+     - 764 mm, 128.5 pF
+   * - Cell area, utilization (sign-off's figures)
+     - 11,231 um2, 49.8%
+     - 14,180 um2, 50.0%
+
+The worst functional setup path is the one that global routing left
+behind, ``rec_pic_start[3]`` to pipe 3's table clock gate, now at
++0.5 ps. The worst hold at FF is on the scan input of chain 0.

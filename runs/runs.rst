@@ -488,6 +488,15 @@ without macros. A dash means that the stage did not produce the figure.
      - 0
      - -
      - -
+   * - run 14
+     - same
+     - detailed route (0 violations), repair stage (73 cells, routed again), GDS, sign-off FAIL on shift setup (scan-enable chain), one clock pin's slew, two data pins' slew and the record (``derivative_p4``)
+     - +0.5 at sign-off (func), -418 in shift
+     - -52,800 in shift
+     - +0.5 at sign-off
+     - -
+     - 0
+     - 14,180 (93,844 cells)
 
 Records
 -------

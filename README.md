@@ -99,7 +99,40 @@ timing models for SS and FF against the routed block (largest difference 1.10 ps
 on the slow latest model read as the earliest one). None of these views is committed. The integration notes
 (`doc/integration.rst`) give what the SoC's integrator needs.
 
+## Four-pipe derivative
+
+The derivative `gavle_lmcs_p4` is the frozen RTL at four pipes, the requirements' planned count of one pipe for each
+picture in flight. The define `GAVLE_NUM_PIPES` sets the default of `NUM_PIPES`, and `design_p4.json` sets it to 4 for
+the bench and sign-off, `make PIPES=4` for the flow, which builds in its own variant (`p4`) with its own sign-off
+configuration (`signoff/gavle_lmcs_p4.toml`), feed points, bench cases (`tests/cases/p4_*`) and size plan. Without the
+define the 3-pipe netlist equals release 1.1's, apart from the source-location attributes (`runs/derivative_p4.rst`).
+Run 14 is its first full pass, with 8 threads, run stage by stage in the working checkout rather than as one `make
+PIPES=4 signoff` on a clean clone: synthesis, floorplan, placement, clock tree and routing with the flow files of
+c8daa0e, which later commits leave unchanged, and the repair stage, GDS and `make PIPES=4 signoff` from there at
+464ce04. The flow took about 3 hours of stage time, 1.2 times run 13's.
+
+| Item | Target | Run 14 |
+|---|---|---|
+| Bench at 4 pipes, coverage, mutants | as at 3 pipes | 12 runs (16 of 16 bench items, 27.0 s of RTL simulation), 99.2% lines, 98.8% branches, 28 of 30 and 20 of 20 mutants (`signoff run signoff/gavle_lmcs_p4.toml --only lock,design,bench,coverage,mutants`, SIGNOFF PARTIAL with all 5 checks passed) |
+| Per-pipe rate and latency | 2 luma and 1 chroma samples per cycle on each pipe, 8 cycles on every lane | 2.0 and 1.0 on each of the 4 pipes, 8 to 8 (bench `p4_workload` and every sample run) |
+| Outline | twice as tall as wide, 48% at the start of placement | die 167.94 x 335.88 um (56,408 um2), core 163.62 x 331.56 um (54,250 um2), 48.1% |
+| Macros against the bump grid | no macro centre farther than release 1.1's LMCS stack (33.9 um) from a bump of each rail | 33.9 um at most; the middle and southern rows moved 5.1 and 5.7 um |
+| IR estimate on the floorplan | at most 3% | 3.83% VDD and 3.42% VSS by `make ir-estimate`, which reads release 1.1's floorplan at 3.58% against sign-off's 2.55% on its routed block |
+| Placed cells | plan 88,700 within 1,300, 77% over the requirements' estimate of about 50,000, which was made for 4 pipes | 88,730, +77% from the estimate (`make PIPES=4 size-check`) |
+| Placed timing at SS | within about 5% of the period | -12.2 ps on one endpoint; read-port, descriptor and version-manager paths to pipe 3 +99 ps or more |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: slack (shift setup), clocks (one clock pin's slew), electrical (two pins' slew), record (no figures yet) |
+| Core clock setup, both modes | no negative slack | +0.5 ps at SS (func); -418 ps in shift, on the scan-enable net |
+| Hold, both modes | no negative slack | +13.8 ps at SS, +6.1 ps at TT, +0.5 ps at FF |
+| Port registers against the mean clock arrival | within 50 ps | 39.8, 35.4 and 31.7 ps at SS, TT and FF |
+| Clock-pin slew at TT | at most 60 ps | 61.2 ps on 1 of 17,551 clock pins |
+| Slew, capacitance | Liberty's limits | 2 pins over, worst slew 321.2 ps of 320; worst load 18.6 fF of 23.0 |
+| Static IR drop per rail, 10 um pads | at most 3% | 2.71% VDD, 2.45% VSS at 113.4 mW |
+| Routed cells | about 94,000 planned | 93,844, of which 2,885 hold buffers and 2,137 clock-tree cells (`make PIPES=4 unit-count`) |
+| Routing, DRC, LVS, equivalence, gate-level runs | no marker, error or difference | none |
+
 ## Status
+
+### Release 1.1, 3 pipes
 
 Closed: every target in the table, in one `make signoff` (run 13); the specification, interface, integration notes
 and design review record (`doc/`); the reference model (`model/`); the protocol models (`make model`); the RTL; the
@@ -136,6 +169,34 @@ Open and known weaknesses:
   the clock-pin slew at TT.
 - OpenRCX misreads the kit's ten-layer rules on the seven-layer stack, so sign-off names the cut rules. The fault was
   shown with edited rules files and was not reported upstream.
+- The `resets` case passes its check that samples are in flight at each reset only for its two committed seeds: with
+  seeds 3 to 14, seeds 4, 5, 8, 11 and 13 fail that check at 3 pipes, because an LMCS parameter set derived during
+  traffic holds the next picture record back for about 300 cycles, and pipe 0's 400-line picture can end before the
+  reset. The 4-pipe cases give those pictures 700 lines (`p4_resets` passed seeds 1 to 40); the 3-pipe cases were left
+  as release 1.1 signed off with them.
+- `.ci/run` now also places the derivative, and took 73 minutes on a clean clone with 6 threads, against an aim of 20.
+
+### Four-pipe derivative
+
+Closed: the configuration (`GAVLE_NUM_PIPES`, `design_p4.json`, `signoff/gavle_lmcs_p4.toml`, `make PIPES=4`), with the
+3-pipe netlist shown unchanged; the bench at 4 pipes with coverage and mutants, the case generator by pipe count and
+folder, and the four-state check, all in CI; the outline from the scan-inserted netlist; the macro rows against the
+bump grid; the IR estimate on the floorplan; the size plan and its check for both configurations; placement within 5%
+of the period; one full pass through routing, the repair stage, GDS and sign-off in both modes at every corner (run
+14, `runs/derivative_p4.rst`); DR-14 to DR-18 in the design review record.
+
+Open:
+
+- Run 14 ends SIGNOFF FAIL on the items in `signoff/pending`: shift-mode setup on the scan-enable net (-418 ps, a
+  chain of about 60 buffers from the fanout repair), one clock pin's slew at TT (61.2 ps), two data pins' slew at SS
+  (321.2 ps) and the record of the derivative's figures. Functional setup (+0.5 ps at SS, from `rec_pic_start[3]` to
+  pipe 3's table clock gate) and hold at FF (+0.5 ps) pass with almost no margin. Closure and release 1.2 are the next
+  work.
+- The locked limits of the derivative hold no die-area goal yet. The measured die is 167.94 x 335.88 um, 56,408 um2.
+- Mutant survivor 26 (`g_pipe[3].u_pipe.picture_control.req_addr[7]` stuck at 1) reaches only idle ALF macro address
+  pins, by reading of the RTL; sign-off's own analysis of idle RAM pins was stopped by its time limit, so it is not
+  proved. The check passes with 28 of 30.
+- The figures that rest on the SRAMs' typical-only views are estimates, as at 3 pipes.
 
 ## Building and testing
 
