@@ -24,7 +24,13 @@ lines)::
 
 The floorplan of that clone, with the new bump rule in
 ``flow/geometry.tcl``, wrote a DEF equal to run 13's ``2_floorplan.odb``
-byte for byte, since the rule applies only from 4 pipes on.
+byte for byte, since the rule applies only from 4 pipes on. The 3-pipe
+placement of ``.ci/run`` on a clean clone of 04f80e4 (6 threads) also
+wrote a DEF equal to run 13's ``3_place.odb`` byte for byte. The flow
+files that the stages after placement read have not changed since run 13
+(``git diff 25e2d6b -- flow/`` touches only ``config.mk``,
+``geometry.tcl`` and ``macro_place.tcl``), so ``make signoff`` still
+builds release 1.1, though it has not been run again in full.
 
 Outline
 -------
