@@ -380,6 +380,145 @@ lists the failing items with these figures.
      - 11,231 um2, 49.8%
      - 14,180 um2, 50.0%
 
+Worst slack by mode and corner, from sign-off (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Check
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - Setup, to registers and gates
+     - +0.5
+     - +127.2
+     - +195.5
+     - -418.2
+     - +572.7
+     - +660.2
+   * - Setup, to outputs
+     - +95.8
+     - +206.9
+     - +274.3
+     - +5,495.8
+     - +5,606.9
+     - +5,674.3
+   * - Hold, to registers
+     - +13.8
+     - +6.1
+     - +0.5
+     - +13.8
+     - +6.1
+     - +0.5
+   * - Hold, to outputs
+     - +103.9
+     - +67.5
+     - +44.9
+     - +103.9
+     - +67.5
+     - +44.9
+
 The worst functional setup path is the one that global routing left
 behind, ``rec_pic_start[3]`` to pipe 3's table clock gate, now at
 +0.5 ps. The worst hold at FF is on the scan input of chain 0.
+
+Project checks
+--------------
+
+The rest of ``make PIPES=4 signoff`` passed. Its exit status was 2
+because the sign-off run failed. The whole target, from the repair stage
+to the four-state check, took 2 hours 23 minutes with 8 threads and at
+most 18.2 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Run 14
+   * - ``make views``
+     - PASS. The GDS has no shape above M7, the abstract check failed
+       each of its five damaged copies, and the latest and earliest
+       timing models for SS and FF lie within 1.29 ps of the routed block
+       (bound 5 ps). The views are not committed.
+   * - ``make ir-bumps``
+     - 4.83% VDD (33.8 mV) and 4.52% VSS (31.6 mV) with one point for
+       each bump, at the same LMCS macros (run 13: 4.66% and 4.63%)
+   * - ``make check``
+     - PASS (figures under Placement)
+   * - ``make size-check``
+     - PASS, 88,730 placed cells against 88,700 +- 1,300
+   * - ``make hold-buffers``
+     - 2,885 hold buffers, 218 of them ahead of the 1,496 SRAM input
+       pins
+   * - ``make scan-check``
+     - PASS, 16 chains (15 of 1,165 or 1,166 flip-flops on ``clk``, one
+       of 67 on ``hclk``), 3,501 bits through each
+   * - ``make gds-check``
+     - PASS, no shape above M7
+   * - Four-state check at 4 pipes
+     - PASS
+
+Hold buffers by the class of path that they serve (``make PIPES=4
+hold-classes``), against run 13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Class
+     - Run 13 (3 pipes)
+     - Run 14 (4 pipes)
+     - Change
+   * - Register to register in function
+     - 652
+     - 481
+     - -171
+   * - Clocked inputs under the input hold margin
+     - 1,181
+     - 1,461
+     - +280
+   * - SRAM inputs
+     - 211
+     - 618
+     - +407
+   * - Scan shift
+     - 187
+     - 256
+     - +69
+   * - Other clocked inputs (AHB, scan enable)
+     - 59
+     - 67
+     - +8
+   * - Crossings
+     - 3
+     - 2
+     - -1
+   * - Total
+     - 2,293
+     - 2,885
+     - +592
+
+The SRAM class nearly tripled. The macros of the middle and southern
+rows are clocked from leaves farther from the root than at 3 pipes, and
+that class is the first to read in the closure.
+
+Summary of cause and next steps
+-------------------------------
+
+The derivative builds through every stage on its own outline and passes
+every check but four. Three of them have one cause each, local to the
+far bands or to one net: the scan-enable net was buffered as a chain by
+the fanout repair, with no setup view at the shift period to stop it; one
+clock leaf in the southern band reads 1.2 ps over the clock-pin slew
+limit; and two long-wire buffers read 1.2 and 0.5 ps over the slew limit
+after the repair stage, which met its 5% margin on its own extraction.
+The fourth, the record, follows from the first clean run. The functional
+setup (+0.5 ps) and the hold at FF (+0.5 ps) pass with almost no margin,
+at pipe 3's table clock gate and at the first scan input. These are the
+starting points of the derivative's closure, which this pass does not
+attempt.
