@@ -111,6 +111,8 @@ PIPES=4 signoff` on a clean clone: synthesis, floorplan, placement, clock tree a
 c8daa0e, which later commits leave unchanged, and the repair stage, GDS and `make PIPES=4 signoff` from there at
 464ce04. The flow took about 3 hours of stage time, 1.2 times run 13's.
 
+![Routed derivative of run 14: three macro rows between four pipe bands, the fourth band under the southern row](runs/layout_p4.png)
+
 | Item | Target | Run 14 |
 |---|---|---|
 | Bench at 4 pipes, coverage, mutants | as at 3 pipes | 12 runs (16 of 16 bench items, 27.0 s of RTL simulation), 99.2% lines, 98.8% branches, 28 of 30 and 20 of 20 mutants (`signoff run signoff/gavle_lmcs_p4.toml --only lock,design,bench,coverage,mutants`, SIGNOFF PARTIAL with all 5 checks passed) |
