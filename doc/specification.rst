@@ -1195,6 +1195,7 @@ later than the mean by more than half of the next buffer, because an
 SRAM is no sink of the mean and its 50 ps hold time is better met with
 an early clock. The constraints are read after these steps, so the port
 budgets count from the final tree.
+
 Four-pipe derivative
 --------------------
 
