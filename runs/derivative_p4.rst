@@ -449,7 +449,9 @@ most 18.2 GB.
      - 4.83% VDD (33.8 mV) and 4.52% VSS (31.6 mV) with one point for
        each bump, at the same LMCS macros (run 13: 4.66% and 4.63%)
    * - ``make check``
-     - PASS (figures under Placement)
+     - PASS (figures under Placement). The same checks on the routed
+       database also pass, with SLVT at 12.5% of 265,485 instances, fill
+       and taps included (run 13: 11.2% counted so)
    * - ``make size-check``
      - PASS, 88,730 placed cells against 88,700 +- 1,300
    * - ``make hold-buffers``
