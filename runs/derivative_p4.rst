@@ -524,3 +524,19 @@ setup (+0.5 ps) and the hold at FF (+0.5 ps) pass with almost no margin,
 at pipe 3's table clock gate and at the first scan input. These are the
 starting points of the derivative's closure, which this pass does not
 attempt.
+
+The fixes that these causes point to, none of them tried yet:
+
+- Buffer the scan-enable net as a tree before the fanout repair, one
+  buffer for each clock group near its registers, and report the shift
+  mode's setup from ``scan_en`` in the flow.
+- Give the southern band's clock leaves a shorter reach, so that their
+  wires stay within the clock-pin slew limit at TT.
+- Repair slew on the routed database to a wider margin at 4 pipes only,
+  since sign-off read two pins 0.2% and 0.4% over a repair that met 5%
+  on the flow's extraction.
+- Clock the table clock gates of the far bands later, or place them
+  nearer their west pins, since the gate sits about 270 ps ahead of the
+  registers that set the input budget.
+- Find why the SRAM class of hold buffers nearly tripled, from the SRAM
+  clock arrivals of the middle and southern rows.
