@@ -32,6 +32,43 @@ files that the stages after placement read have not changed since run 13
 ``geometry.tcl`` and ``macro_place.tcl``), so ``make signoff`` still
 builds release 1.1, though it has not been run again in full.
 
+Bench at 4 pipes
+----------------
+
+``tests/gen_cases.py --pipes 4 --prefix p4_`` writes the derivative's
+cases into ``tests/cases/p4_*`` and its size package into
+``tests/cases/p4_size``, and regenerates the 3-pipe cases unchanged
+without a prefix. Each 4-pipe run holds what its 3-pipe run holds, with
+every loop and last-pipe case reaching pipe 3. In ``p4_resets`` the
+first picture of each pipe in the phases that rewrite parameters during
+traffic is 700 lines long instead of 400, because an LMCS parameter set
+derived during traffic holds the next picture record back for about 300
+cycles, and a 400-line picture could end before the reset that should
+meet samples in flight (seed 1 failed so). With 700 lines, seeds 1 to 40
+pass. The 3-pipe case keeps 400 lines and passes with its committed
+seeds.
+
+``signoff run signoff/gavle_lmcs_p4.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/p4_function``
+passed all five checks (SIGNOFF PARTIAL): 16 of 16 bench items in 27.0 s
+of RTL simulation, 99.2% of lines and 98.8% of branches, and 28 of 30
+and 20 of 20 mutants. ``p4_workload`` printed 2.0 luma samples per cycle
+on both paths and 1.0 chroma sample per cycle on each of the four pipes,
+and every sample run a latency of exactly 8 cycles. Survivor 26 sets bit
+7 of pipe 3's table-load address to 1, which by reading of the RTL
+reaches only address pins of ALF macros that are not being accessed.
+Sign-off's analysis of idle RAM pins stopped at its time limit, so it is
+not proved.
+
+CI regenerates both configurations' cases and compares them with the
+committed ones (``scripts/compare_cases.sh``). The comparison failed, as
+it should, on a copy with one hex digit changed in
+``p4_workload/samples_3.hex`` (1 of 21 folders differ) and on a copy
+without ``resets/alf_2.hex`` and with the 4-pipe size package set to 3
+pipes (2 differ). These were run by hand, not in CI. The four-state
+check runs at both counts and still fails at 4 pipes with its undriven
+input planted (200 unknown output bits).
+
 Outline
 -------
 
