@@ -180,7 +180,8 @@ Open and known weaknesses:
   traffic holds the next picture record back for about 300 cycles, and pipe 0's 400-line picture can end before the
   reset. The 4-pipe cases give those pictures 700 lines (`p4_resets` passed seeds 1 to 40); the 3-pipe cases were left
   as release 1.1 signed off with them.
-- `.ci/run` now also places the derivative, and took 73 minutes on a clean clone with 6 threads, against an aim of 20.
+- `.ci/run` now also places the derivative. On clean clones it passed every step (22) in 73 minutes with 6 threads at
+  04f80e4 and in 60 minutes with 4 threads at 16a3ac7, against an aim of 20.
 
 ### Four-pipe derivative
 
