@@ -177,7 +177,9 @@ the ID register before you rely on the registers. An AHB reset leaves the
 core running. After a core reset, resend every APS that later pictures
 use, because a core reset frees every version. A picture bound before
 that runs with its LMCS disabled and its APS filters missing, which sets
-LMCS_MISSING and FETCH_MISSING_APS.
+LMCS_MISSING and FETCH_MISSING_APS. Ingest takes the first word after a
+core reset as the first word of a message, so resume the APS stream at a
+message boundary.
 
 Interface rules
 ---------------
@@ -185,9 +187,10 @@ Interface rules
 The block cannot check the following rules, or can only flag them, so the
 SoC must keep them.
 
-- Send every LMCS APS and ALF APS in bitstream order, and a picture
-  record at each picture start, in its place in the same APS stream. The
-  record names the pipe that reconstructs the picture. A picture binds
+- Send every LMCS APS and ALF APS in bitstream order. Send a picture's
+  record in the same APS stream, after the last APS of its picture unit
+  and before the next picture unit's first APS. The record names the pipe
+  that reconstructs the picture. A picture binds
   the versions that are current at its record, so a later APS never
   changes what an earlier picture sees.
 - Keep delivering descriptors while ``aps_ready`` is low. The APS stream
@@ -260,7 +263,9 @@ The block has 16 scan chains, with scan flip-flops that have only an
 inverted output, so a chain inverts where it has an odd number of
 inverting stages. Drive ``test_mode`` high during scan test, which enables
 every clock gate and bypasses the reset synchronizer so that ``rst_n``
-acts directly. The SRAMs are not on the chains. The chain lengths below
+acts directly. ``test_mode`` is 0 in functional mode. It is high only for
+scan test, where the block's function is not specified. The SRAMs are not
+on the chains. The chain lengths below
 are from the scan shift simulation of run 13's routed netlist, which
 shifted every bit through each chain.
 

@@ -52,7 +52,8 @@ Clocks, resets and test
      - in
      - 1
      -
-     - AHB fabric clock, 400 MHz, asynchronous to ``clk``
+     - AHB fabric clock, asynchronous to ``clk``. ``hclk`` runs at up to
+       400 MHz, and ``clk`` must run more than twice as fast.
    * - ``ahb_hresetn``
      - in
      - 1
@@ -62,7 +63,9 @@ Clocks, resets and test
      - in
      - 1
      - constant in functional mode
-     - bypasses the ``rst_n`` synchronizer and enables every clock gate
+     - bypasses the ``rst_n`` synchronizer and enables every clock gate.
+       0 in functional mode. High only for scan test, where the block's
+       function is not specified.
    * - ``scan_en``
      - in
      - 1
@@ -198,7 +201,8 @@ invalid sample has no meaning.
    * - ``dbk_chroma_comp``
      - out
      - 1
-     - ``rec_chroma_comp`` delayed by 8
+     - ``rec_chroma_comp`` delayed by 8, with meaning only while
+       ``dbk_chroma_valid`` is high
    * - ``dbk_pic_start``
      - out
      - 1
@@ -297,8 +301,9 @@ North, slice descriptors and APS stream
 
 Both are valid/ready streams. A word moves in a cycle where valid and
 ready are both high. The block's ready comes from a register and never
-depends on valid in the same cycle. The descriptor ports have a 500 ps
-budget and the APS ports 550 ps.
+depends on valid in the same cycle. Once you raise valid, hold it and the
+word until the word moves. The descriptor ports have a 500 ps budget and
+the APS ports 550 ps.
 
 .. list-table::
    :header-rows: 1
@@ -413,8 +418,9 @@ word gets the two-cycle ERROR response and has no effect, and so does a
 transfer that finds the core not ready. The core is not ready from the
 start of a core reset until it has seen the slave's request low after
 the reset ends. An address with no register reads 0 and ignores writes,
-with an OKAY response. ``ahb_hrdata`` holds the last read
-value outside a read's data phase.
+with an OKAY response. ``ahb_hrdata`` holds the data of the last OKAY
+read. An ERROR response and an AHB reset leave it unchanged, and it is
+undefined before the first read.
 
 Sample behaviour
 ----------------
@@ -427,8 +433,9 @@ not check the first rule, because the old and new samples of one cycle
 cannot be told apart.
 
 ``rec_pic_ready`` is low through a core reset. It rises once the pipe's
-next binding has been taken and the table loaded into the shadow copy, or
-at once if the binding carries no LMCS version. It falls in the cycle
+next binding has been taken and the table loaded into the shadow copy,
+or, with the shadow copy free, 4 cycles after its record is taken if the
+binding carries no LMCS version. It falls in the cycle
 after a legal start. When the next picture's record is already bound and
 the read port is free, ``rec_pic_ready`` rises again 24 cycles after the
 legal start, as measured in simulation.
@@ -450,7 +457,7 @@ APS stream
 The APS stream carries LMCS APS, ALF APS and picture records in bitstream
 order. A message is one or more 64-bit words, and its last word has
 ``aps_last`` set. Its first word holds the kind in bits [63:60] and the
-identifier in bits [58:56]. Bit 59 is not read.
+identifier in bits [58:56]. Every bit that no table lists is not read.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +640,7 @@ Slice descriptors
 -----------------
 
 Each pipe's fetch unit reads its own descriptor stream. A descriptor's
-kind is in bits [31:30].
+kind is in bits [31:30]. Every bit that no table lists is not read.
 
 .. list-table::
    :header-rows: 1
@@ -850,12 +857,13 @@ to 0 except ID and CONFIG, and an AHB reset changes none.
    * - Error bit
      - Set when
    * - APS_MALFORMED
-     - ingest rejects a message, as listed under the APS stream
+     - ingest rejects a message, after its last word, as listed under the
+       APS stream
    * - RECORD_BAD_PIPE
      - a one-word picture record names a pipe at or above P
    * - LMCS_MISSING
-     - a record with LMCS enabled names an identifier with no committed
-       version
+     - a record with LMCS enabled is bound while its identifier has no
+       committed version
    * - EARLY_START
      - ``rec_pic_start`` comes while ``rec_pic_ready`` is low
    * - NO_PICTURE
@@ -864,7 +872,9 @@ to 0 except ID and CONFIG, and an AHB reset changes none.
    * - FETCH_BAD_DESC
      - a descriptor is invalid or out of place
    * - FETCH_MISSING_APS
-     - a CTB enables a component that is not ok
+     - the fetch unit issues word 0 of a CTB that enables a component that
+       is not ok. Word 0 waits for a credit and reaches the pins 5 cycles
+       after its issue.
 
 Each error bit is set one or two cycles after its event and stays set
 until software writes 1 to it.

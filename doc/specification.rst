@@ -271,19 +271,17 @@ the last write request.
    :widths: 40 60
 
    * - Message
-     - Cycles from taking its first word, with ``aps_valid`` held high,
-       measured on ingest alone with a claim answered at once (the
-       registered claim answer adds one cycle to each APS)
+     - Cycles at the pins from taking its first word, with ``aps_valid``
+       held high
    * - picture record, binding free
      - bound at 1, ``aps_ready`` high again at 2
    * - LMCS APS
-     - last word taken at 9, commit at 317, ``aps_ready`` high again at
-       318
+     - words taken at 0, 4, 6, 8 and 10, ``aps_ready`` high again at 319
    * - LMCS APS with a codeword out of range
-     - abort at 12
+     - ``aps_ready`` high again at 14
    * - ALF APS of W words with nf luma filters
-     - commit at about 40 + 2 (W - 1) + 25 + nf (194 for 54 words and
-       25 filters)
+     - ``aps_ready`` high again at about 40 + 2 (W - 1), plus 25 + nf when
+       luma filters are signalled
 
 Ingest rejects a message that breaks the checks listed in the interface
 specification, and stores every other APS as given. It does not check
@@ -599,7 +597,8 @@ Clocks
      - 100 MHz
      - the AHB slave and chain 15
 
-The two clocks are asynchronous. Each AHB transfer crosses to the
+The two clocks are asynchronous. ``hclk`` runs at up to 400 MHz, and
+``clk`` must run more than twice as fast. Each AHB transfer crosses to the
 register file by a four-phase request and acknowledge. The slave raises
 ``request`` with the address, direction and write data held in registers
 that do not change until the transfer ends. The register file sees the
