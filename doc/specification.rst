@@ -1067,6 +1067,14 @@ rows rather than one pitch, because most of the drop builds up within
 10 um of a bump. ``flow/pdn.tcl`` finds the bump columns and rows and the
 macro rows in the floorplan and places the pairs from them.
 
+A wire beside a strap wider than 33 nm must keep 72 nm on M6 and M7, by
+the layers' spacing tables, so a minimum wire's track is lost within
+88 nm of a strap's edge. The two straps of a pair stand 72 nm apart, and
+each pair sits with the nearest track below it exactly 88 nm from its
+edge. A pair then takes 12 M6 tracks or 20 M7 tracks. ``make check``
+counts a track as used when its centre lies within a strap or within the
+spacing from the table plus half a minimum wire of one.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 25 45
@@ -1087,7 +1095,7 @@ macro rows in the floorplan and places the pairs from them.
    * - M6
      - 0.288 um
      - three pairs 3.6 um apart at each bump row, 3.6 um apart over the
-       macro rows, 8.5 um apart over the pipe bands
+       macro rows, 10 um apart over the pipe bands
      - at most 15% of M6 tracks, 21 cuts at each crossing with M7
    * - M7
      - 0.544 um

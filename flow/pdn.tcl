@@ -72,7 +72,7 @@ foreach x $bump_columns {
 
 # Choose the M6 pair centers
 # Three pairs sit at each bump row too. Over the macro rows, which draw three quarters of the current, the other
-# pairs stand 3.6 um apart, and 8.5 um apart over the pipe bands, which keeps the count within 15% of the tracks.
+# pairs stand 3.6 um apart, and 10 um apart over the pipe bands, which keeps the count within 15% of the tracks.
 set m6_centers {}
 foreach y $bump_rows {
   lappend m6_centers [expr { $y - 3.6 }] $y [expr { $y + 3.6 }]
@@ -81,11 +81,11 @@ set fill {}
 set band_low $core_y0
 foreach row $macro_rows {
   lassign $row low high
-  lappend fill {*}[fill_span $band_low $low 8.5 2.0]
+  lappend fill {*}[fill_span $band_low $low 10.0 2.0]
   lappend fill {*}[fill_span $low $high 3.6 0.5]
   set band_low $high
 }
-lappend fill {*}[fill_span $band_low $core_y1 8.5 2.0]
+lappend fill {*}[fill_span $band_low $core_y1 10.0 2.0]
 set fill_centers {}
 foreach y $fill {
   set clear 1
@@ -106,16 +106,42 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
+# Find the spacing beside a strap, from the layer's spacing table at the strap's width
+proc strap_spacing { layer_name width } {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  return [ord::dbu_to_microns [$layer findV55Spacing [ord::microns_to_dbu $width] 0]]
+}
+
+# Offset of a pair centered near a point, with the track below the pair exactly one wire's clearance from it
+# A wire on that track then keeps the strap's spacing, and the pair uses the fewest tracks that its width allows.
+# pdngen centers the lower strap of a pair on the offset that it is given.
+proc pair_offset { layer_name center width origin } {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if { [$layer getDirection] eq "HORIZONTAL" } {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set first [lindex $tracks 0]
+  set pitch [expr { [lindex $tracks 1] - $first }]
+  set spacing [strap_spacing $layer_name $width]
+  set clearance [expr { [ord::microns_to_dbu $spacing] + [$layer getWidth] / 2 }]
+  set edge [ord::microns_to_dbu [expr { $center - $width - $spacing / 2 }]]
+  set track [expr { $first + round(double($edge - $clearance - $first) / $pitch) * $pitch }]
+  return [expr { [ord::dbu_to_microns [expr { $track + $clearance }]] - $origin + $width / 2 }]
+}
+
 # Add the M6 and M7 pairs one by one
 # pdngen wants a pitch even for a single pair. M6 stays 0.288 um wide, the width that the kit's wide M5 to M6 via
-# rule is written for.
+# rule is written for. The two straps of a pair stand at the spacing beside a wide strap, 72 nm on both layers.
 foreach y [lsort -real $m6_centers] {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $bump_pitch -number_of_straps 1 \
-    -offset [expr { $y - $core_y0 - 0.192 }]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [strap_spacing M6 0.288] -pitch $bump_pitch \
+    -number_of_straps 1 -offset [pair_offset M6 $y 0.288 $core_y0]
 }
 foreach x [lsort -real $m7_centers] {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $bump_pitch -number_of_straps 1 \
-    -offset [expr { $x - $core_x0 - 0.32 }]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [strap_spacing M7 0.544] -pitch $bump_pitch \
+    -number_of_straps 1 -offset [pair_offset M7 $x 0.544 $core_x0]
 }
 
 # Connect the core layers

@@ -381,13 +381,14 @@ proc check_layers { settings } {
 }
 
 # Strap track use: a track counts as used within a strap or its spacing
+# The spacing is the layer's spacing table at the strap's width and run length. On M6 and M7 a wire beside a strap
+# wider than 33 nm keeps 72 nm, not the plain 32, so a minimum wire's track is used within 88 nm of the strap's edge.
 proc check_tracks { layer_name limit } {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set horizontal [expr { [$layer getDirection] eq "HORIZONTAL" }]
   set tracks [expr { $horizontal ? [$grid getGridY] : [$grid getGridX] }]
-  set reach [expr { [$layer getSpacing] + [$layer getWidth] / 2 }]
   set spans {}
   foreach rail {VDD VSS} {
     foreach swire [[$block findNet $rail] getSWires] {
@@ -395,6 +396,10 @@ proc check_tracks { layer_name limit } {
         if { [$box isVia] || [$box getTechLayer] ne $layer } {
           continue
         }
+        set width [expr { min([$box getDX], [$box getDY]) }]
+        set length [expr { max([$box getDX], [$box getDY]) }]
+        set spacing [expr { [$layer hasV55SpacingRules] ? [$layer findV55Spacing $width $length] : [$layer getSpacing] }]
+        set reach [expr { $spacing + [$layer getWidth] / 2 }]
         if { $horizontal } {
           lappend spans [list [expr { [$box yMin] - $reach }] [expr { [$box yMax] + $reach }]]
         } else {
