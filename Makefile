@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all platform sdc synth floorplan sources place constraints cts grt route eco final views check scan-check gds-check size-check unit-count hold-buffers hold-classes release-targets ir-bumps picture early bench seed-sweep model mutant-proofs signoff ci clean ir-estimate
+.PHONY: all platform sdc synth floorplan sources place constraints cts grt route eco final views check scan-check gds-check size-check unit-count hold-buffers hold-classes release-targets ir-bumps picture early bench seed-sweep model mutant-proofs signoff ci clean ir-estimate scan-enable-hold
 
 all: final
 
@@ -114,13 +114,15 @@ ir-estimate: floorplan
 		$(OPENROAD) scripts/ir_estimate.tcl
 
 # Each mode's constraints on the placed design
+CONSTRAINT_FILES ?= constraints/gavle_lmcs_func.sdc constraints/gavle_lmcs_shift.sdc
 constraints:
 	$(ORFS) vars
-	for mode in func shift; do \
+	for file in $(CONSTRAINT_FILES); do \
+		mode=$$(basename $$file .sdc); \
 		bash -c "cd $(FLOW_HOME) && . $(CURDIR)/$(OBJECTS)/vars.sh && CHECK_DB=$(CURDIR)/$(RESULTS)/3_place.odb \
-			CHECK_SDC=$(CURDIR)/constraints/gavle_lmcs_$$mode.sdc \
+			CHECK_SDC=$(CURDIR)/$$file \
 			$(OPENROAD) $(CURDIR)/flow/check_constraints.tcl" > $(BUILD)/constraints_$$mode.log 2>&1 \
-			|| { tail -n 20 $(BUILD)/constraints_$$mode.log; exit 1; }; \
+			|| { grep '^check_constraints' $(BUILD)/constraints_$$mode.log; tail -n 20 $(BUILD)/constraints_$$mode.log; exit 1; }; \
 		grep '^check_constraints' $(BUILD)/constraints_$$mode.log; \
 	done
 
@@ -210,6 +212,17 @@ views:
 	RESULTS=$(RESULTS) OBJECTS=$(OBJECTS) SIGNOFF_OUT=build/signoff/$(CONFIG) VIEWS_WORK=build/views$(if $(filter 3,$(PIPES)),,_$(VARIANT)) \
 		HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE) scripts/build_views.sh
 
+# Hold from the scan enable to the flip-flops of each clock in shift mode, at each corner with sign-off's parasitics
+scan-enable-hold:
+	for corner in slow typ fast; do \
+		code=$$(case $$corner in slow) echo SS;; typ) echo TT;; fast) echo FF;; esac); \
+		HOLD_CORNER=$$corner HOLD_DB=$(RESULTS)/6_final.odb HOLD_SDC=$(CURDIR)/constraints/gavle_lmcs_shift.sdc \
+			HOLD_SPEF=build/signoff/$(CONFIG)/parasitics/$$code.spef GAVLE_ROOT=$(CURDIR) OBJECTS_DIR=$(CURDIR)/$(OBJECTS) \
+			$(OPENROAD) scripts/scan_enable_hold.tcl > $(BUILD)/scan_enable_hold_$(VARIANT)_$$corner.log 2>&1 \
+			|| { tail -n 5 $(BUILD)/scan_enable_hold_$(VARIANT)_$$corner.log; exit 1; }; \
+		grep '^scan_enable_hold: .*worst' $(BUILD)/scan_enable_hold_$(VARIANT)_$$corner.log; \
+	done
+
 # Static drop with one feed point for each bump, recorded beside the main figure
 # Its drop is expected over the limit, so only a run that cannot finish fails the target.
 ir-bumps:
@@ -217,16 +230,19 @@ ir-bumps:
 		--out build/signoff/ir_bumps$(if $(filter 3,$(PIPES)),,_$(VARIANT)); test $$? -le 1
 
 # Full build and sign-off, then the project's own checks; every step runs and any failure fails the target
-# The sign-off run records its figures in runs/signoff.csv, which is committed with the run's record.
+# The sign-off run records its figures in runs/signoff.csv, which is committed with the run's record. A release run
+# adds the release bars (make signoff SIGNOFF_FLAGS="--record --release").
+SIGNOFF_FLAGS ?= --record
 signoff: final
 	status=0; \
-	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory ir-bumps || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory size-check || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory hold-classes || status=1; \
+	$(MAKE) --no-print-directory scan-enable-hold || status=1; \
 	$(if $(filter 3,$(PIPES)),$(MAKE) --no-print-directory release-targets || status=1;) \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory gds-check || status=1; \

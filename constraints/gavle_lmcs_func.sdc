@@ -76,8 +76,8 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
-# Chains 0 to 14 shift on the core clock and chain 15 on the fabric clock. The enable is budgeted against the core
-# clock alone, so its paths to fabric flip-flops fall under the crossing bound below.
+# Chains 0 to 14 shift on the core clock and chain 15 on the fabric clock. The enable is held at 0 here, and shift
+# mode times it against the core clock.
 set core_scan_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set fabric_scan_budget [expr {0.4 * [get_property [get_clocks hclk] period]}]
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -102,8 +102,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Core and fabric crossings
 # The AHB request and acknowledge cross through two-flop synchronizers while the address and data registers hold
-# still, so each direction is bounded to 1 ns in place of a synchronous check, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# still, so each direction between registers is bounded to 1 ns in place of a synchronous check, and has no hold
+# check.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]

@@ -70,9 +70,9 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # Core and fabric crossings
 # No chain crosses between the clocks, and the functional crossings pass through synchronizers or held registers,
 # so each direction between registers is bounded to 1 ns in place of a synchronous check, and has no hold check.
-# The bound starts at registers alone: the tester drives the scan enable on the core clock, and its paths to the
-# fabric flip-flops keep a full shift period for setup.
+# Both exceptions start at registers alone: the tester drives the scan enable on the core clock, and its paths to
+# the fabric flip-flops keep a full shift period for setup and their hold check.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]

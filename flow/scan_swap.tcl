@@ -14,6 +14,13 @@ if { $enable_net eq "NULL" } {
   $enable_port connect $enable_net
 }
 
+# Drop the crossing exceptions that name registers
+# The swap makes new instances, and an exception keeps only the objects that it was given, so the constraints are
+# read again after the swap.
+foreach {from to} {clk hclk hclk clk} {
+  unset_path_exceptions -setup -hold -from [all_registers -clock $from] -to [get_clocks $to]
+}
+
 # Swap every plain flip-flop for its scan twin, keeping its name and nets
 set swapped 0
 foreach inst [$block getInsts] {
@@ -41,3 +48,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan_swap: $swapped flip-flops swapped for SDFHx1, scan inputs left for stitching"
+
+# Read the constraints again on the scan flip-flops
+read_sdc $::env(FLOW_SDC)
