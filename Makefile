@@ -230,12 +230,11 @@ ir-bumps:
 		--out build/signoff/ir_bumps$(if $(filter 3,$(PIPES)),,_$(VARIANT)); test $$? -le 1
 
 # Full build and sign-off, then the project's own checks; every step runs and any failure fails the target
-# The sign-off run records its figures in runs/signoff.csv, which is committed with the run's record. A release run
-# adds the release bars (make signoff SIGNOFF_FLAGS="--record --release").
-SIGNOFF_FLAGS ?= --record
+# The sign-off run records its figures in runs/signoff.csv, which is committed with the run's record. Sign-off takes
+# the release bars (--release) only in a run of their own, after the record is written.
 signoff: final
 	status=0; \
-	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory ir-bumps || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \

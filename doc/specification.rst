@@ -615,7 +615,11 @@ The holding registers have no reset, so a reset of either side never
 changes them while they cross. Each direction of the crossing is
 constrained to 1 ns with no hold check, in place of a synchronous check,
 because the held registers are stable for at least two cycles of the
-receiving clock before they are read.
+receiving clock before they are read. These exceptions start at the
+registers of each clock, so an input port keeps its hold check in every
+mode. In shift mode ``scan_en``, timed on ``clk``, is held against the
+flip-flops of chain 15 on ``hclk``, and ``make place`` fails when a
+register that a clocked input reaches has no hold check.
 
 Resets
 ------
