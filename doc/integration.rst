@@ -78,19 +78,19 @@ Clocks and port budgets
      - Mean register arrival, SS and FF
    * - ``clk``
      - 1.0 GHz in functional mode, 100 MHz in scan shift
-     - 371 to 472 ps
-     - 227 to 308 ps
-     - 445 and 267 ps
+     - 359 to 464 ps
+     - 223 to 293 ps
+     - 447 and 268 ps
    * - ``hclk``
      - 400 MHz in functional mode, 100 MHz in scan shift, with no
        phase relation to ``clk``
-     - 157 to 180 ps
-     - 88 to 100 ps
-     - 220 and 114 ps
+     - 157 to 179 ps
+     - 89 to 100 ps
+     - 222 and 115 ps
 
 The insertion delays are the rising-edge clock tree paths of the timing
-models of run 13, from an ideal edge at the pin. The mean register
-arrival is sign-off's for run 13, which drives the clock pin through
+models of run 16, from an ideal edge at the pin. The mean register
+arrival is sign-off's for run 16, which drives the clock pin through
 ``BUFx2_ASAP7_75t_R`` as the SDC does, so it includes that buffer.
 Balance the SoC's tree to these insertion delays. The spread between
 minimum and maximum is the skew inside the block, which the timing
@@ -240,18 +240,18 @@ confirm this pad size.
      - VDD
      - VSS
    * - Static drop, 10 um pads (limit 3%)
-     - 2.55%
-     - 2.55%
+     - 2.59%
+     - 2.61%
    * - Static drop, one point per bump
-     - 4.66%
-     - 4.63%
+     - 4.72%
+     - 4.69%
 
-Both drops are sign-off's for run 13, the second from ``make ir-bumps``.
+Both drops are sign-off's for run 16, the second from ``make ir-bumps``.
 Without the pad, one point per bump breaks the 3% limit, so the pad is
 needed. The limit is the block's share. If the SoC's grid adds its own
 drop, the two share the SoC's limit.
 
-The block draws 107.1 mW in run 13, from sign-off's power analysis with
+The block draws 107.0 mW in run 16, from sign-off's power analysis with
 the switching activity of the testbench's sustained workload, in which
 every pipe takes 2 luma and 1 chroma samples per cycle. Of that, the 20
 SRAM macros take 83.6 mW.
@@ -266,7 +266,7 @@ every clock gate and bypasses the reset synchronizer so that ``rst_n``
 acts directly. ``test_mode`` is 0 in functional mode. It is high only for
 scan test, where the block's function is not specified. The SRAMs are not
 on the chains. The chain lengths below
-are from the scan shift simulation of run 13's routed netlist, which
+are from the scan shift simulation of run 16's routed netlist, which
 shifted every bit through each chain.
 
 .. list-table::
@@ -347,9 +347,9 @@ earliest one for min paths. In OpenSTA and OpenROAD, after
    read_liberty -corner ff -min gavle_lmcs_fast_min.lib
 
 A top that reads the latest model alone times hold on the paths that
-leave the block from the latest arrival. In run 13 that is up to 80.1 ps
-late at SS (``alf_valid[1]``) and 38.2 ps at FF (``ahb_hreadyout``), with
-10 fF, over the 617 outputs with a clocked path. OpenSTA does not serve min paths from a
+leave the block from the latest arrival. In run 16 that is up to 78.5 ps
+late at SS (``ahb_hreadyout``) and 35.8 ps at FF (``ahb_hresp``), with
+10 fF, over the 633 outputs with a clocked path. OpenSTA does not serve min paths from a
 second arc in the same model, so the earliest arrivals come in a model of
 their own.
 
@@ -362,7 +362,7 @@ tables stay those of the latest path. OpenSTA pairs the two models arc by
 arc, and where the earliest model lacks an arc, it warns (STA-1111) and
 times that arc's min paths from the latest model.
 
-The arrivals of run 13 by group, from the clock pin with no load outside
+The arrivals of run 16 by group, from the clock pin with no load outside
 the block, are as follows.
 
 .. list-table::
@@ -374,33 +374,33 @@ the block, are as follows.
      - Earliest to latest, FF
      - Widest spread of one output, SS and FF
    * - ``rec_pic_ready``
-     - 648 to 779 ps
-     - 376 to 475 ps
-     - 48.1 and 28.7 ps
+     - 655 to 808 ps
+     - 378 to 469 ps
+     - 46.5 and 25.9 ps
    * - ``dbk_*``
-     - 519 to 724 ps
-     - 305 to 435 ps
-     - 43.1 and 24.0 ps
+     - 530 to 747 ps
+     - 309 to 422 ps
+     - 37.0 and 20.2 ps
    * - ``alf_*``
-     - 526 to 827 ps
-     - 305 to 480 ps
-     - 75.3 and 35.7 ps
+     - 526 to 767 ps
+     - 305 to 460 ps
+     - 48.9 and 27.6 ps
    * - ``desc_ready``
-     - 598 to 635 ps
-     - 339 to 374 ps
-     - 29.5 and 20.0 ps
+     - 572 to 642 ps
+     - 326 to 381 ps
+     - 27.8 and 16.1 ps
    * - ``aps_ready``
-     - 595 to 623 ps
-     - 342 to 357 ps
-     - 28.1 and 14.6 ps
+     - 559 to 590 ps
+     - 326 to 341 ps
+     - 26.0 and 14.4 ps
    * - ``ahb_*`` (``hclk``)
-     - 284 to 452 ps
-     - 149 to 229 ps
-     - 81.4 and 39.0 ps
+     - 279 to 449 ps
+     - 147 to 228 ps
+     - 78.5 and 35.8 ps
    * - ``scan_out``
-     - 267 to 816 ps
-     - 141 to 488 ps
-     - 60.8 and 35.7 ps
+     - 269 to 774 ps
+     - 142 to 453 ps
+     - 44.5 and 26.3 ps
 
 The views are checked as follows.
 
@@ -430,12 +430,14 @@ The views are checked as follows.
        lacks. It is run once more with the slow latest model in place of
        the earliest one, and ``make views`` fails unless it fails there.
 
-In run 13 every check passed. The largest differences between the models
+In run 16 every check passed. The largest differences between the models
 and the routed block were 0.00 ps (SS) and 0.00 ps (FF) in setup and
-hold, 1.05 ps (SS) and 1.10 ps (FF) in the latest clock-to-output
-arrival, and 1.05 ps (SS) and 1.07 ps (FF) in the earliest. With the
+hold, 1.31 ps (SS) and 1.37 ps (FF) in the latest clock-to-output
+arrival, and 1.32 ps (SS) and 1.34 ps (FF) in the earliest. With the
 slow latest model in place of the earliest one, the check failed on all
-16 outputs that it times, by up to 63.4 ps (``ahb_hresp``).
+16 outputs that it times, by up to 63.8 ps (``ahb_hresp``). The figures
+of this section come from ``scripts/integration_figures.py`` and the
+model check's logs.
 
 Four-pipe derivative
 --------------------
@@ -443,10 +445,8 @@ Four-pipe derivative
 The derivative ``gavle_lmcs_p4`` is the same block with four pipes. Its
 ports have the same names and are four pipes wide, and its port budgets,
 resets, interface rules and test ports are those above. What differs is
-below. The figures are from run 15 (trial 15b), whose views
-``make PIPES=4 views`` wrote to ``build/handoff_p4`` with every check
-above passed. Run 15 is not a release run, so take its views for planning
-only, until release 1.2 builds them from a clean run.
+below. The figures are from run 17, whose views ``make PIPES=4 views``
+wrote to ``build/handoff_p4`` with every check above passed.
 
 .. list-table::
    :header-rows: 1
@@ -474,26 +474,29 @@ only, until release 1.2 builds them from a clean run.
      - 16 a rail
      - 16 a rail
    * - ``clk`` insertion at SS, min to max
-     - 371 to 472 ps
-     - 373 to 464 ps
+     - 359 to 464 ps
+     - 405 to 537 ps
    * - ``clk`` insertion at FF, min to max
-     - 227 to 308 ps
-     - 228 to 294 ps
+     - 223 to 293 ps
+     - 249 to 326 ps
    * - ``hclk`` insertion at SS and FF
-     - 157 to 180 and 88 to 100 ps
-     - 157 to 181 and 89 to 101 ps
+     - 157 to 179 and 89 to 100 ps
+     - 157 to 178 and 89 to 100 ps
    * - Mean register arrival of ``clk``, SS and FF
-     - 445 and 267 ps
-     - 451 and 274 ps
+     - 447 and 268 ps
+     - 471 and 287 ps
    * - Static drop VDD and VSS, 10 um pads
-     - 2.55% and 2.55%
-     - 2.71% and 2.45%
+     - 2.59% and 2.61%
+     - 2.73% and 2.49%
    * - Static drop, one point per bump
-     - 4.66% and 4.63%
-     - 4.84% and 4.53%
+     - 4.72% and 4.69%
+     - 4.88% and 4.55%
    * - Power on the sustained workload
-     - 107.1 mW
+     - 107.0 mW
      - 113.5 mW, 83.9 mW of it in the SRAMs
+   * - Scan chains
+     - 15 of 921 or 922 on ``clk``, 63 on ``hclk``
+     - 15 of 1,165 or 1,166 on ``clk``, 67 on ``hclk``
 
 Each pipe's west and east pins are level with its band. From north to
 south the bands span 264.06 to 333.72 um (pipe 0 and the shared units),

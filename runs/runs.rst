@@ -524,6 +524,24 @@ without macros. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 14,282 (94,735 cells)
+   * - run 16
+     - 3 pipes, clean clone of 7e76fbf, 6 threads: strap pairs on the track grid, crossing hold exceptions from registers
+     - GDS (2 h 15 min), sign-off on the same database at d89768c: SIGNOFF PASS (28 passed); hold buffers 1,823 (``strap_spacing``)
+     - +41.0 at sign-off (func), +456.4 in shift
+     - 0
+     - +4.4 at sign-off
+     - 0
+     - 0
+     - 11,192 (74,039 cells)
+   * - run 17
+     - 4 pipes, clean clone of 7e76fbf, 7 threads, same changes
+     - GDS (2 h 33 min), sign-off on the same database at d89768c: SIGNOFF PASS (28 passed); hold buffers 6,590, the LMCS tables' active copies clocked after their shadow copies in three pipes (``strap_spacing``)
+     - +20.4 at sign-off (func), +425.2 in shift
+     - 0
+     - +2.9 at sign-off
+     - 0
+     - 0
+     - 14,517 (97,906 cells)
 
 Records
 -------
@@ -543,3 +561,4 @@ Records
    derivative_p4
    mutant_proofs
    derivative_closure
+   strap_spacing
