@@ -419,8 +419,8 @@ transfer that finds the core not ready. The core is not ready from the
 start of a core reset until it has seen the slave's request low after
 the reset ends. An address with no register reads 0 and ignores writes,
 with an OKAY response. ``ahb_hrdata`` holds the data of the last OKAY
-read. An ERROR response and an AHB reset leave it unchanged, and it is
-undefined before the first read.
+read, or of a later read that an AHB reset cut. An ERROR response leaves
+it unchanged, and it is undefined before the first read.
 
 Sample behaviour
 ----------------
@@ -606,10 +606,10 @@ Picture record
    * - [49]
      - ``ph_chroma_residual_scale_flag``
 
-The parser sends a picture record at each picture start, in bitstream
-order. At the record, the pipe's next binding takes the current versions
-of the 8 ALF identifiers and, when LMCS is enabled, of the picture's LMCS
-identifier.
+The parser sends a picture's record after the last APS of its picture
+unit and before the next picture unit's first APS. At the record, the
+pipe's next binding takes the current versions of the 8 ALF identifiers
+and, when LMCS is enabled, of the picture's LMCS identifier.
 
 Outcomes
 ~~~~~~~~
