@@ -99,8 +99,8 @@ Open and known weaknesses:
 - OpenRCX misreads the kit's ten-layer rules on the seven-layer stack, so sign-off names the cut rules. The fault was
   not reported upstream. The tree builder's unconnected clock-gate pin (run 15) is reconnected by the flow and was not
   reported upstream either.
-- `.ci/run` took 53 minutes when d89768c landed, and 84 minutes with 2 threads on a clean clone of 7e76fbf (26
-  passed, 0 failed) beside the two release runs, against an aim of 20.
+- `.ci/run` takes about an hour against an aim of 20 minutes: 53 minutes when d89768c landed, and 57 minutes on a
+  clean clone of 47d296c with an empty home folder (26 passed, 0 failed).
 
 ## Building and testing
 
